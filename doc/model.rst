@@ -1,0 +1,195 @@
+.. ---------------------------------------------------------------------------
+.. model.rst : reference model and generated test cases
+.. ---------------------------------------------------------------------------
+
+==============================
+Sora-Pissodes reference model
+==============================
+
+The reference model in model/ computes, from a scenario, the records that
+Sora-Pissodes must send to the host. It is written in Python with numpy and
+uses integer arithmetic only, following the Sora-Pissodes interface
+specification and the Sora-Pissodes test stimulus bit for bit. It works at the
+level of samples and dumps and has no notion of core cycles. The generator
+model/gen_cases.py writes each scenario file and its expected-record file into
+tests/cases/, and the testbench compares the chip's records with them.
+
+==================
+1. Model coverage
+==================
+
+The units of the processing chain are modelled at the levels listed below.
+Section numbers refer to the interface specification unless the test stimulus
+is named.
+
+=================  ======================================  ==================================
+Unit               Specification                           Level
+=================  ======================================  ==================================
+stimulus           test stimulus, sections 1 to 5          every sample, exact
+lane               sections 6.2 and 6.3                    every sample of a tracking channel
+loop engine        section 7.3                             every dump
+slip test          section 7.5                             every dump
+filter engine      section 8                               every 100 Hz sample
+records            section 4.1                             packed words, status good
+=================  ======================================  ==================================
+
+The model leaves out everything that depends on cycle timing or on the host.
+The host link, the register file, the sample FIFO and its overruns, frames and
+empty frames, the dump queue and its latency counters, the record buffer and
+its drops, PPS, the time mark and every reset are not modelled. Channels are
+seeded once from reset and never parked, so every record carries generation 0.
+The model assumes that each rate write reaches the lane before its application
+sample, 256 samples after the dump, so LATE_RATES stays 0.
+
+Per-sample processing is vectorised between the points at which a channel's
+rates change. model/test_model.py checks it against a plain sample-by-sample
+implementation of the same sections. The stimulus is compared over the first
+20,000 samples of the workload and over 32,000 samples with a slip, and the
+lane over 2 to 4 dumps of four channels, one of them with the L2 code offset
+d = -4. That check shares the code generator and the random streams with the
+model, so it does not check the reading of the specification itself.
+
+================
+2. Signal plan
+================
+
+All scenarios use the signal plan below. The intermediate frequencies are in
+the ratio 60/77, so that the geometry-free phase of the slip test carries no
+intermediate-frequency ramp.
+
+=========================  ===================================================
+Quantity                   Value
+=========================  ===================================================
+sample rate                38.192 MHz
+L1 intermediate frequency  4.62 MHz plus the L1 Doppler
+L2 intermediate frequency  3.60 MHz plus 60/77 of the L1 Doppler
+P code rate                3.7 x (10.23 MHz + L1 Doppler / 154)
+C/A epoch                  about 10,322 samples
+L1 Doppler                 -4,200 Hz to +4,800 Hz
+=========================  ===================================================
+
+The code runs 3.7 times faster than the real P code, at 0.991 P chips per
+sample, so that a dump falls about every 10,322 samples instead of every 38,192
+and the simulations stay short. Loop gains and the durations in dumps are
+therefore not those of the real signal. Every rate is rounded to the nearest
+2^-32 of a cycle or chip per sample, and each channel is seeded with the exact
+rates of its satellite.
+
+Each channel starts at a sample T a few hundred samples into the run, chosen so
+that the true code generator's fraction at sample T - 1 is below 1/64 chip,
+because the lane restarts its code fraction at 0. The carrier phases at TB 0
+are -T r1 and -T r2, which puts the signal phase at 0 at sample T.
+
+============
+3. Scenarios
+============
+
+The three scenarios are summarised below. Each writes the reset value of
+LOOP_GAINS (0x000B_0A0A), FILTER_GAINS 0x0000_0686, CONTROL 0x7 and
+STATS_INTERVAL 4.
+
+==========  ========  =============  ==========  =======  =========  ==========================================
+Scenario    Channels  Scintillation  Run length  Spacing  Threshold  Expected records
+==========  ========  =============  ==========  =======  =========  ==========================================
+workload    9         on             1,345,000   1        0x10000    108 of type 8, 27 of type 9
+slip        2         off            733,500     2        14,000     12 of type 8, 2 of type 9, 2 of type A
+seed_idle   1         off            220,000     1        0x10000    1 of type 8
+==========  ========  =============  ==========  =======  =========  ==========================================
+
+The workload gives 130 dumps per channel, so each channel sends 12 records of
+type 8 and 3 of type 9. Its length can be reduced for a slow simulator, and the
+expected records then shrink with it. In seed_idle the first 100 Hz sample, at
+dump 10, only initialises the filter engine, so the single type 8 record comes
+from dump 20 at TB 206,448.
+
+=================
+4. Slip scenario
+=================
+
+4.1 Injected slip
+=================
+
+The L1 phase of both satellites is stepped by 0x4CCC_CCCD (0.3 cycle) after
+sample 691,590, which is dump 67 of both channels. The Costas discriminator has
+stable points half a cycle apart, so the L1 loop relocks at the nearer one and
+its NCO moves by about -0.2 cycle, mostly in dumps 69 and 70. The L2 signal is
+not stepped. The aiding first moves the L2 NCO by 60/77 of the L1 move, which
+cancels in the geometry-free difference of the two NCO phases, and the L2
+discriminator term R(e2p) carries the step while the L2 NCO is displaced. The
+L2 loop pulls its NCO back over dumps 71 to 74.
+
+With SLIP_SPACING 2 the history is full after dump 65. Entry 33 (dumps 66 and
+67) is tested clean, so the subtraction of the oldest entry is exercised before
+the slip. Entry 35 (dumps 70 and 71) raises the slip record of each channel, at
+TB 732,876 on channel 1 and 732,879 on channel 0. The fit then restarts, so no
+further slip can be found within the next 32 entries. The run ends 621 samples
+after the later record, which leaves about 16 us for both records to leave the
+chip.
+
+4.2 Threshold
+=============
+
+SLIP_THRESHOLD is set from the residuals of the model itself, taken over the
+scenario seeds 1 to 10. The clean figures come from runs of 1,600,000 samples
+without a step, which give 45 entries with a full history per channel.
+
+=====================================================  ===============
+Residual abs(r)                                        Value
+=====================================================  ===============
+clean runs, rms (900 entries)                          2,233
+clean runs, largest                                    6,607
+slip record, entry 35, smallest                        16,543
+slip record, entry 35, largest                         21,353
+NCO phases only, entries 34 and 35, largest            12,017
+=====================================================  ===============
+
+The threshold of 14,000 is 6.3 times the clean rms and 2.1 times the largest
+clean residual, and no seed gives a record before the step. Every seed gives
+exactly one record per channel, at dump 71.
+
+4.3 Form of the geometry-free value
+===================================
+
+model/test_model.py also runs the scenario with a slip test that forms the
+geometry-free value from the two NCO phases alone, without R(e2p). That form
+raises no record within the run, because the L2 NCO has only started to
+return at dump 71. Note that it does raise one at dump 73 if the run is extended,
+because the L2 loop (KP2 = 11) has by then pulled its NCO back to the unstepped
+L2 signal and the step of about -0.2 cycle remains in the NCO difference. The
+discriminator term therefore makes the test find the slip one entry earlier,
+and the scenario is cut between the two.
+
+==============
+5. Loop gains
+==============
+
+The reset value of LOOP_GAINS gives KP1 = 10, KPD = 10 and KP2 = 11 with the
+integrators off. Weaker gains (KP1 = 4, KPD = 8, KP2 = 3) give a loop gain of
+about 0.008 per dump on L1 with this signal plan and lose lock with a seed
+error of 25 Hz, which the reset value holds. The tracking figures of the
+workload are listed below, taken from the lane's NCOs against the true signal
+at dumps 11 to 130 of every channel.
+
+==================  ======================  ===========
+Error               rms of each channel     largest
+==================  ======================  ===========
+L1 carrier phase    3.7 to 4.3 deg          16 deg
+L2 carrier phase    6.1 to 8.1 deg          24 deg
+code phase          0.012 to 0.066 P chip   0.14 P chip
+==================  ======================  ===========
+
+The mean prompt magnitude abs(ip) + abs(qp) is 8,000 to 12,200 and the
+workload raises no slip record, with the largest residual at 9,934.
+
+===============
+6. Regeneration
+===============
+
+``python3 model/gen_cases.py`` rewrites all six files in tests/cases/ in about
+4 seconds, and ``python3 model/gen_cases.py slip`` rewrites one scenario.
+``python3 model/gen_cases.py --length 400000 workload`` writes a shorter
+workload with the records that fall within it (18 at that length). Each file
+opens with a comment line naming its generator and options, which
+``$readmemh`` skips. ``python3 model/test_model.py`` repeats the cross-checks,
+the tracking figures and the slip checks of section 4 for the seeds 1 to 7 in
+about 20 seconds and ends with ALL PASS.

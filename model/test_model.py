@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# test_model.py  Per-sample reference checks of the vectorised model
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+from dataclasses import replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np  # noqa: E402
+
+import codegen  # noqa: E402
+import engines  # noqa: E402
+import gen_cases  # noqa: E402
+import lane  # noqa: E402
+import prng  # noqa: E402
+import scenario as sc  # noqa: E402
+import stimulus  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+
+
+def chip(bit):
+    return 1 - 2 * bit
+
+
+# ----------------------------------------------------------------------------
+# Stimulus, one sample at a time
+# ----------------------------------------------------------------------------
+
+def reference_samples(scenario, length):
+    noise = prng.NOISE_SEED ^ scenario.seed
+    wcode = prng.WCODE_SEED ^ scenario.seed
+    scint = prng.SCINT_SEED ^ scenario.seed
+    gain = 256
+    offset = 0
+    sats = []
+    for sat in scenario.satellites:
+        sats.append({"code": codegen.default_state(sat.prn), "frac": 0, "w": 0,
+                     "th1": sat.th1, "th2": sat.th2, "hist": [(0, 0)] * 8})
+    words = []
+    for n in range(length):
+        if scenario.scintillation and n and n % stimulus.SCINT_PERIOD == 0:
+            scint = prng.xorshift32(scint)
+            gain = min(448, max(64, gain + (((scint & 0xFF) - 128) >> 3)))
+            offset = stimulus.signed32(offset + ((((scint >> 8) & 0x3FF) - 512) << 16))
+        i1 = q1 = i2 = q2 = 0
+        for sat, s in zip(scenario.satellites, sats):
+            code = s["code"]
+            pw = chip(code.pstate >> 23) * chip(s["w"])
+            s["hist"] = [(chip(code.ca_cur), pw)] + s["hist"][:7]
+            ca, pw1 = s["hist"][4]
+            pw2 = s["hist"][4 + sat.delay][1]
+            k1 = ((s["th1"] + offset) & MASK32) >> 26
+            k2 = ((s["th2"] + stimulus.ratio_77_60(offset)) & MASK32) >> 26
+            c1, s1 = int(stimulus.COS64[k1]), int(stimulus.SIN64[k1])
+            c2, s2 = int(stimulus.COS64[k2]), int(stimulus.SIN64[k2])
+            a1c = (sat.a1c * gain) >> 8
+            a1p = (sat.a1p * gain) >> 8
+            a2p = (sat.a2p * gain) >> 8
+            i1 += (a1c * ca * c1 - a1p * pw1 * s1) >> 7
+            q1 += (a1c * ca * s1 + a1p * pw1 * c1) >> 7
+            i2 += (a2p * pw2 * c2) >> 7
+            q2 += (a2p * pw2 * s2) >> 7
+        word = 0
+        for column, signal in enumerate((i1, q1, i2, q2)):
+            noise = prng.xorshift32(noise)
+            v = signal + sum((noise >> (8 * b)) & 0xFF for b in range(4)) - 510
+            word |= ((int(v < 0) << 1) | int(abs(v) >= 148)) << (2 * column)
+        words.append(word)
+
+        for sat, s in zip(scenario.satellites, sats):
+            step = sat.r1 + (stimulus.SLIP_STEP if n == scenario.slip_sample else 0)
+            s["th1"] = (s["th1"] + step) & MASK32
+            s["th2"] = (s["th2"] + sat.r2) & MASK32
+            s["frac"] += sat.rc
+            if s["frac"] >> 32:
+                s["frac"] &= MASK32
+                s["code"] = codegen.step_chip(s["code"])
+                if s["code"].wpos == 0:
+                    wcode = prng.xorshift32(wcode)
+                    s["w"] = wcode & 1
+    return np.array(words, dtype=np.uint8)
+
+
+# ----------------------------------------------------------------------------
+# Lane, one sample at a time
+# ----------------------------------------------------------------------------
+
+def reference_lane(samples, sat, length, loop):
+    state, d = codegen.state_from_seed(sat.seed_code, sat.seed_chip, sat.seed_pcode)
+    tap1, tap2 = codegen.PRN_TAPS[state.prn - 1]
+    ph1 = cyc1 = ph2 = cyc2 = frac = 0
+    rate1, rate2, rate_code = sat.r1, sat.r2, sat.rc
+    hist = [(0, 0, 0, 0, 0, 0)] * 8
+    acc = dict.fromkeys(("ie", "qe", "ip", "qp", "il", "ql", "l2i", "l2q", "l1pw"), 0)
+    w1 = w2i = w2q = h2i = h2q = 0
+    s1 = 1
+    s1_valid = h2_valid = False
+    wstart = epoch = False
+    counter = None
+    pending = None
+    dumps = []
+    for n in range(sat.start, length):
+        ca_next = ((state.g1 >> 9) ^ (state.g2 >> (tap1 - 1)) ^ (state.g2 >> (tap2 - 1))) & 1
+        x = (ca_next if state.pchip10 >= 5 else state.ca_cur, state.ca_cur,
+             state.ca_prev if state.pchip10 < 5 else state.ca_cur,
+             state.pstate >> 23, wstart, epoch)
+        hist = [x] + hist[:7]
+        t1 = hist[3]
+        t2 = hist[(3 + d) % 8]
+
+        k1 = ph1 >> 29
+        k2 = ph2 >> 29
+        i1, q1 = int(samples.l1_i[n]), int(samples.l1_q[n])
+        i2, q2 = int(samples.l2_i[n]), int(samples.l2_q[n])
+        c, s = int(lane.COS8[k1]), int(lane.SIN8[k1])
+        mi1, mq1 = i1 * c + q1 * s, q1 * c - i1 * s
+        c, s = int(lane.COS8[k2]), int(lane.SIN8[k2])
+        mi2, mq2 = i2 * c + q2 * s, q2 * c - i2 * s
+
+        if t1[5]:
+            w = {k: lane.wrap_signed(v, 20) for k, v in acc.items() if k != "l1pw"}
+            dump = lane.Dump(sat.channel, 0, n, w["ie"], w["qe"], w["ip"], w["qp"], w["il"],
+                             w["ql"], w["l2i"], w["l2q"], acc["l1pw"] & 0xFFFFF,
+                             (cyc1 << 16) | (ph1 >> 16), (cyc2 << 16) | (ph2 >> 16))
+            dumps.append(dump)
+            acc = dict.fromkeys(acc, 0)
+            counter = 256
+            pending = loop(dump)
+
+        acc["ie"] += chip(t1[0]) * mi1
+        acc["qe"] += chip(t1[0]) * mq1
+        acc["ip"] += chip(t1[1]) * mi1
+        acc["qp"] += chip(t1[1]) * mq1
+        acc["il"] += chip(t1[2]) * mi1
+        acc["ql"] += chip(t1[2]) * mq1
+        if t1[4]:
+            s1 = 1 if w1 >= 0 else -1
+            s1_valid = True
+            acc["l1pw"] += abs(w1)
+            w1 = chip(t1[3]) * mq1
+        else:
+            w1 = lane.wrap_signed(w1 + chip(t1[3]) * mq1, 12)
+        if t2[4]:
+            h2i, h2q, h2_valid = w2i, w2q, True
+            w2i = chip(t2[3]) * mi2
+            w2q = chip(t2[3]) * mq2
+        else:
+            w2i = lane.wrap_signed(w2i + chip(t2[3]) * mi2, 12)
+            w2q = lane.wrap_signed(w2q + chip(t2[3]) * mq2, 12)
+        if s1_valid and h2_valid:
+            acc["l2i"] += s1 * h2i
+            acc["l2q"] += s1 * h2q
+            s1_valid = h2_valid = False
+
+        ph1 += rate1
+        cyc1 = (cyc1 + (ph1 >> 32)) & 0xFFFF
+        ph1 &= MASK32
+        ph2 += rate2
+        cyc2 = (cyc2 + (ph2 >> 32)) & 0xFFFF
+        ph2 &= MASK32
+        frac += rate_code
+        wstart = epoch = False
+        if frac >> 32:
+            frac &= MASK32
+            state = codegen.step_chip(state)
+            wstart = state.wpos == 0
+            epoch = state.pchip10 == 0 and state.ca_index == 0
+
+        if counter is not None:
+            counter -= 1
+            if counter == 0:
+                rate1, rate2, rate_code = pending
+                counter = None
+    return dumps
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_stimulus(scenario, length):
+    fast = stimulus.generate(scenario, length).words
+    slow = reference_samples(scenario, length)
+    bad = np.flatnonzero(fast != slow)
+    status = "PASS" if len(bad) == 0 else f"FAIL at sample {bad[0]}"
+    print(f"stimulus {scenario.name} {length} samples: {status}")
+    return len(bad) == 0
+
+
+def check_lane(scenario, length):
+    scenario.run_length = length
+    samples = stimulus.generate(scenario, length)
+    gains = engines.LoopGains.from_word(scenario.loop_gains)
+    ok = True
+    for sat in scenario.satellites:
+        rates = (sat.r1, sat.r2, sat.rc)
+        fast_lane = lane.Lane(samples, sat.channel, 0, sat.seed_code, sat.seed_chip,
+                              sat.seed_pcode, rates, sat.start, length)
+        fast = fast_lane.run(engines.LoopEngine(gains, rates))
+        slow = reference_lane(samples, sat, length, engines.LoopEngine(gains, rates))
+        same = fast == slow
+        ok &= same
+        print(f"lane {scenario.name} channel {sat.channel}: {len(slow)} dumps, "
+              f"{'PASS' if same else 'FAIL'}")
+    return ok
+
+
+def check_tracking(scenario):
+    """Lane NCOs against the true signal at every dump after the tenth."""
+    samples = stimulus.generate(scenario)
+    if scenario.scintillation:
+        _, offset = stimulus.scintillation(scenario.seed, scenario.run_length)
+    else:
+        offset = np.zeros(scenario.run_length, dtype=np.int64)
+    ok = True
+    for result in sc.run(scenario, samples):
+        sat = result.satellite
+        seed_chips = ((sat.start - 1) * sat.rc) >> 32
+        code = []
+        phase1 = []
+        phase2 = []
+        for dump, state in list(zip(result.dumps, result.dump_states))[10:]:
+            n = dump.time
+            lane_code = (state.chips << 32) + state.code_frac
+            true_code = (n - 1) * sat.rc - (seed_chips << 32)
+            code.append((lane_code - true_code) / 2 ** 32)
+            true1 = sat.th1 + n * sat.r1 + int(offset[n])
+            true2 = sat.th2 + n * sat.r2 + int(stimulus.ratio_77_60(int(offset[n])))
+            phase1.append(stimulus.signed32(state.phase1 - true1) * 360 / 2 ** 32)
+            phase2.append(stimulus.signed32(state.phase2 - true2) * 360 / 2 ** 32)
+        code, phase1, phase2 = (np.abs(np.array(v)) for v in (code, phase1, phase2))
+        amplitude = np.mean([abs(d.ip) + abs(d.qp) for d in result.dumps])
+        good = code.max() < 0.25 and phase1.max() < 30 and phase2.max() < 45
+        ok &= good
+        print(f"tracking {scenario.name} channel {sat.channel}: "
+              f"code {np.sqrt((code ** 2).mean()):.3f}/{code.max():.3f} chip, "
+              f"L1 {np.sqrt((phase1 ** 2).mean()):.1f}/{phase1.max():.1f} deg, "
+              f"L2 {np.sqrt((phase2 ** 2).mean()):.1f}/{phase2.max():.1f} deg (rms/max), "
+              f"prompt {amplitude:.0f}, {'PASS' if good else 'FAIL'}")
+    return ok
+
+
+def check_slips(scenario):
+    """No record before the step and exactly one per channel after it."""
+    ok = True
+    for result in sc.run(scenario):
+        times = [r.time for r in result.slip.records]
+        step = scenario.slip_sample
+        before = [t for t in times if step is None or t <= step]
+        after = [t for t in times if step is not None and t > step]
+        clean = [abs(r) for t, r, full in result.slip.residuals
+                 if full and (step is None or t <= step)]
+        good = not before and len(after) == (0 if step is None else 1)
+        ok &= good
+        print(f"slips {scenario.name} seed {scenario.seed} channel {result.satellite.channel}: "
+              f"records at {times}, largest clean residual "
+              f"{max(clean, default=0)} against {scenario.slip_threshold}, "
+              f"{'PASS' if good else 'FAIL'}")
+    return ok
+
+
+class NcoOnlySlipTest(engines.SlipTest):
+    """Geometry-free value from the two NCO phases alone."""
+
+    @staticmethod
+    def l2_error(d):
+        return 0
+
+
+def check_slip_form(scenario, extended):
+    """The L2 discriminator term is what flags an L1-only slip in the run."""
+    samples = stimulus.generate(scenario, extended)
+    long_run = replace(scenario, run_length=extended)
+    ok = True
+    for contract, nco in zip(sc.run(scenario, samples),
+                             sc.run(long_run, samples, slip_test=NcoOnlySlipTest)):
+        flagged = [r.time for r in contract.slip.records]
+        late = [r.time for r in nco.slip.records]
+        within = [t for t in late if t <= scenario.run_length]
+        good = len(flagged) == 1 and not within
+        ok &= good
+        print(f"slip form channel {contract.satellite.channel}: contract form flags {flagged}, "
+              f"NCO phases alone flag {within} within the run ({late} by sample {extended}), "
+              f"{'PASS' if good else 'FAIL'}")
+    return ok
+
+
+def sweep_slip_seeds(seeds, clean_length):
+    """Slip scenario over other seeds, with a clean run for the noise floor."""
+    ok = True
+    floor = []
+    for seed in seeds:
+        clean = gen_cases.slip()
+        clean.seed = seed
+        clean.slip_sample = None
+        clean.run_length = clean_length
+        results = sc.run(clean)
+        false = sum(len(r.slip.records) for r in results)
+        floor.extend(abs(r) for result in results for _, r, full in result.slip.residuals if full)
+
+        stepped = gen_cases.slip()
+        stepped.seed = seed
+        before = 0
+        after = []
+        for result in sc.run(stepped):
+            records = result.slip.records
+            before += sum(r.time <= stepped.slip_sample for r in records)
+            after.append([engines.wrap_signed(r.words[2], 32) for r in records
+                          if r.time > stepped.slip_sample])
+        good = false == 0 and before == 0 and all(len(r) == 1 for r in after)
+        ok &= good
+        print(f"slip seed {seed}: {false} records in {clean_length} clean samples, "
+              f"{before} before the step, residuals after it per channel {after}, "
+              f"{'PASS' if good else 'FAIL'}")
+    floor = np.array(floor)
+    print(f"slip noise floor: {len(floor)} residuals with a full history, "
+          f"rms {np.sqrt((floor.astype(float) ** 2).mean()):.0f}, largest {floor.max()}")
+    return ok
+
+
+def main():
+    ok = True
+    ok &= check_stimulus(gen_cases.workload(), 20000)
+    ok &= check_stimulus(gen_cases.slip(), 8000)
+    slip = gen_cases.slip()
+    slip.slip_sample = 30000
+    slip.satellites = slip.satellites[:1]
+    ok &= check_stimulus(slip, 32000)
+    ok &= check_lane(gen_cases.seed_idle(), 45000)
+    far_l2 = gen_cases.seed_idle()
+    far_l2.name = "seed_idle with d = -4"
+    far_l2.satellites = [sc.make_satellite(0, 12, 1250, 32, 22, 16, -4, 400)]
+    ok &= check_lane(far_l2, 24000)
+    workload = gen_cases.workload()
+    workload.satellites = workload.satellites[2:4]
+    ok &= check_lane(workload, 36000)
+    ok &= check_tracking(gen_cases.workload())
+    ok &= check_slips(gen_cases.workload())
+    ok &= check_slips(gen_cases.slip())
+    ok &= check_slip_form(gen_cases.slip(), 780000)
+    ok &= sweep_slip_seeds(range(2, 8), 1600000)
+    print("ALL PASS" if ok else "SOME FAILED")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
