@@ -42,7 +42,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/interface.rst",
-  "model": "model/sora_model.py",
+  "model": "model/gen_cases.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

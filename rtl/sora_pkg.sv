@@ -65,7 +65,7 @@ package sora_pkg;
   localparam logic [31:0] STATS_INTERVAL_RESET = 32'd6000;
   localparam logic [31:0] MARK_PERIOD_RESET    = 32'd38192000;
   localparam logic [31:0] SLIP_THRESHOLD_RESET = 32'h0001_0000;
-  localparam logic [31:0] LOOP_GAINS_RESET     = 32'h0003_0804;
+  localparam logic [31:0] LOOP_GAINS_RESET     = 32'h000B_0A0A;
   localparam logic [31:0] FILTER_GAINS_RESET   = 32'h0000_0686;
   localparam logic [31:0] SLIP_SPACING_RESET   = 32'd10;
   localparam logic [15:0] SQUARING_RESET       = 16'd256;

@@ -1,0 +1,137 @@
+// ----------------------------------------------------------------------------
+// sample_if.sv : sample capture and sample clock crossing FIFO
+// ----------------------------------------------------------------------------
+module sample_if (
+  input  logic        smp_clk,
+  input  logic        core_clk,
+  input  logic        rst_smp_n,
+  input  logic        rst_sfifo_smp_n,
+  input  logic        rst_sfifo_core_n,
+  input  logic        rst_core_n,
+  input  logic [7:0]  sample_pins,
+  input  logic        fifo_pop,
+  output logic [7:0]  fifo_word,
+  output logic        fifo_empty,
+  output logic [15:0] overrun_count
+);
+
+  localparam int DEPTH = 8;
+
+  function automatic logic [3:0] to_gray(input logic [3:0] binary);
+    to_gray = binary ^ (binary >> 1);
+  endfunction
+
+  logic [7:0] memory [DEPTH];
+  logic [3:0] write_gray;
+  logic [3:0] read_gray;
+
+  // ==========================================================================
+  // Write side (smp_clk)
+  // ==========================================================================
+  logic [7:0] capture_word;
+  logic       write_enable;
+  logic [3:0] write_pointer;
+  logic [3:0] read_gray_smp;
+  logic       full;
+  logic       overrun_toggle;
+
+  always_ff @(posedge smp_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      capture_word <= '0;
+    end else begin
+      capture_word <= sample_pins;
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) u_read_gray_sync (
+    .clk   (smp_clk),
+    .rst_n (rst_sfifo_smp_n),
+    .d     (read_gray),
+    .q     (read_gray_smp)
+  );
+
+  assign full = write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]};
+
+  // The enable flop sets on the first edge after the FIFO reset is released,
+  // so the first word written is the one captured on that same edge.
+  always_ff @(posedge smp_clk or negedge rst_sfifo_smp_n) begin
+    if (!rst_sfifo_smp_n) begin
+      write_enable   <= 1'b0;
+      write_pointer  <= '0;
+      write_gray     <= '0;
+      overrun_toggle <= 1'b0;
+      memory         <= '{default: '0};
+    end else begin
+      write_enable <= 1'b1;
+      if (write_enable && full) begin
+        overrun_toggle <= !overrun_toggle;
+      end else if (write_enable) begin
+        memory[write_pointer[2:0]] <= capture_word;
+        write_pointer              <= write_pointer + 4'd1;
+        write_gray                 <= to_gray(write_pointer + 4'd1);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read side (core_clk)
+  // ==========================================================================
+  logic [3:0] read_pointer;
+  logic [3:0] write_gray_core;
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) u_write_gray_sync (
+    .clk   (core_clk),
+    .rst_n (rst_sfifo_core_n),
+    .d     (write_gray),
+    .q     (write_gray_core)
+  );
+
+  assign fifo_empty = read_gray == write_gray_core;
+  assign fifo_word  = memory[read_pointer[2:0]];
+
+  always_ff @(posedge core_clk or negedge rst_sfifo_core_n) begin
+    if (!rst_sfifo_core_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (fifo_pop && !fifo_empty) begin
+      read_pointer <= read_pointer + 4'd1;
+      read_gray    <= to_gray(read_pointer + 4'd1);
+    end
+  end
+
+  // ==========================================================================
+  // Overrun count
+  // ==========================================================================
+  // Toggle, synchroniser and edge flop all clear with the FIFO reset, which
+  // reaches both sides at once, so a sample reset never counts as an overrun.
+  logic overrun_level;
+  logic overrun_previous;
+
+  sync_2ff u_overrun_sync (
+    .clk   (core_clk),
+    .rst_n (rst_sfifo_core_n),
+    .d     (overrun_toggle),
+    .q     (overrun_level)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_sfifo_core_n) begin
+    if (!rst_sfifo_core_n) begin
+      overrun_previous <= 1'b0;
+    end else begin
+      overrun_previous <= overrun_level;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overrun_count <= '0;
+    end else if (overrun_level != overrun_previous && overrun_count != 16'hFFFF) begin
+      overrun_count <= overrun_count + 16'd1;
+    end
+  end
+
+endmodule
