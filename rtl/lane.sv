@@ -78,7 +78,7 @@ module lane
   logic                   epoch [SLOTS];
   logic [2:0]             l2_offset [SLOTS];
   replica_t   [2:0]       history_near [SLOTS];
-  p_replica_t [2:0]       history_far [SLOTS];
+  p_replica_t [3:0]       history_far [SLOTS];
 
   // W-chip integrals and holds
   logic [11:0]            w1 [SLOTS];
@@ -203,7 +203,7 @@ module lane
       slot3_select[s] = stage3_slot == 2'(s);
       written[s]      = staged_valid && staged_slot == 2'(s);
       park_write[s]   = written[s] && staged_field == FIELD_PARK;
-      parked_write[s]   = written[s] && state[s] == PARKED;
+      parked_write[s] = written[s] && state[s] == PARKED;
       rate_accept[s]  = written[s] && rate_field && state[s] == TRACKING
                      && staged_gen == generation[s];
       late_write[s]   = rate_accept[s] && apply_count[s] == '0;
@@ -247,7 +247,7 @@ module lane
   logic             read_epoch;
   logic [2:0]       read_l2_offset;
   replica_t   [2:0] read_near;
-  p_replica_t [2:0] read_far;
+  p_replica_t [3:0] read_far;
 
   always_comb begin
     read_state      = '0;
@@ -429,7 +429,7 @@ module lane
   replica_t         tap1;
   p_replica_t       tap2;
   replica_t   [2:0] next_near;
-  p_replica_t [2:0] next_far;
+  p_replica_t [3:0] next_far;
 
   always_comb begin
     replica.ca_early  = (read_pchip10 >= 4'd5) ? ca_next : read_ca_cur;
@@ -441,14 +441,13 @@ module lane
   end
 
   assign next_near = {read_near[1], read_near[0], replica};
-  assign next_far  = {read_far[1], read_far[0], {read_near[2].pcode, read_near[2].wstart}};
+  assign next_far  = {read_far[2:0], {read_near[2].pcode, read_near[2].wstart}};
   assign tap1      = read_near[2];
 
-  // L2 tap at history index 3 + d. With d = -4 it reaches one sample ahead,
-  // to the replica of the state that this sample's NCO update produces.
+  // L2 tap at history index (3 + d) mod 8, so d = -4 takes the oldest entry
   always_comb begin
     case (read_l2_offset)
-      3'b100:  tap2 = {next_pstate[23], next_wstart};
+      3'b100:  tap2 = read_far[3];
       3'b101:  tap2 = {replica.pcode, replica.wstart};
       3'b110:  tap2 = {read_near[0].pcode, read_near[0].wstart};
       3'b111:  tap2 = {read_near[1].pcode, read_near[1].wstart};
@@ -755,156 +754,79 @@ module lane
   // ==========================================================================
   logic [SLOTS-1:0] start;
   logic [SLOTS-1:0] apply;
+  logic [SLOTS-1:0] arm_write;
+  logic [SLOTS-1:0] seed_code_write;
+  logic [SLOTS-1:0] seed_chip_write;
+  logic [SLOTS-1:0] seed_pcode_write;
+  logic [RATES-1:0] seed_rate_write [SLOTS];
+  logic [RATES-1:0] rate_write [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      start[s] = code_write[s] && stage1_fresh;
-      apply[s] = code_write[s] && !stage1_fresh && !tap1.epoch && apply_count[s] == COUNT_WIDTH'(1);
+      start[s]            = code_write[s] && stage1_fresh;
+      apply[s]            = code_write[s] && !stage1_fresh && !tap1.epoch
+                         && apply_count[s] == COUNT_WIDTH'(1);
+      arm_write[s]        = parked_write[s] && staged_field == FIELD_ARM;
+      seed_code_write[s]  = parked_write[s] && staged_field == FIELD_SEED_CODE;
+      seed_chip_write[s]  = parked_write[s] && staged_field == FIELD_SEED_CHIP;
+      seed_pcode_write[s] = parked_write[s] && staged_field == FIELD_SEED_PCODE;
+      for (int f = 0; f < RATES; f++) begin
+        seed_rate_write[s][f] = parked_write[s] && staged_field == SEED_FIELD[f];
+        rate_write[s][f]      = rate_accept[s] && staged_field == RATE_FIELD[f];
+      end
     end
   end
+
+  // slot gate enables
+  logic [SLOTS-1:0] code_enable;
+  logic [SLOTS-1:0] chip_enable;
+  logic [SLOTS-1:0] pcode_enable;
+  logic [SLOTS-1:0] dump_enable;
+  logic [RATES-1:0] rate_enable [SLOTS];
+  logic [RATES-1:0] pending_enable [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      code_enable[s]  = code_write[s] || seed_code_write[s];
+      chip_enable[s]  = code_write[s] || seed_chip_write[s];
+      pcode_enable[s] = code_write[s] || seed_pcode_write[s];
+      dump_enable[s]  = code_write[s] && tap1.epoch;
+      for (int f = 0; f < RATES; f++) begin
+        rate_enable[s][f]    = seed_rate_write[s][f]
+                            || (apply[s] && (pending_valid[s][f] || rate_write[s][f]));
+        pending_enable[s][f] = rate_write[s][f] || (f == 0 && arm_write[s]);
+      end
+    end
+  end
+
+  // seed code phase, zero stored as all ones
+  logic [23:0] seed_pstate;
+
+  assign seed_pstate = (staged_data[23:0] == 24'd0) ? 24'hFF_FFFF : staged_data[23:0];
 
   // status
   always_ff @(posedge lane_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int s = 0; s < SLOTS; s++) begin
-        state[s]      <= PARKED;
-        generation[s] <= '0;
+        state[s]         <= PARKED;
+        generation[s]    <= '0;
+        pending_valid[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (park_write[s]) begin
           state[s]      <= PARKED;
           generation[s] <= staged_gen;
-        end else if (parked_write[s] && staged_field == FIELD_ARM) begin
+        end else if (arm_write[s]) begin
           state[s] <= ARMED;
         end else if (start[s]) begin
           state[s] <= TRACKING;
         end
-      end
-    end
-  end
-
-  // code generator, seeded while parked
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        g1[s]        <= '0;
-        g2[s]        <= '0;
-        prn[s]       <= '0;
-        pchip10[s]   <= '0;
-        ca_cur[s]    <= 1'b0;
-        ca_prev[s]   <= 1'b0;
-        ca_index[s]  <= '0;
-        wpos[s]      <= '0;
-        l2_offset[s] <= '0;
-        pstate[s]    <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (parked_write[s] && staged_field == FIELD_SEED_CODE) begin
-          g1[s]      <= staged_data[9:0];
-          g2[s]      <= staged_data[19:10];
-          prn[s]     <= staged_data[24:20];
-          pchip10[s] <= staged_data[28:25];
-          ca_cur[s]  <= staged_data[29];
-          ca_prev[s] <= staged_data[30];
-        end else if (code_write[s]) begin
-          g1[s]      <= next_g1;
-          g2[s]      <= next_g2;
-          pchip10[s] <= next_pchip10;
-          ca_cur[s]  <= next_ca_cur;
-          ca_prev[s] <= next_ca_prev;
-        end
-
-        if (parked_write[s] && staged_field == FIELD_SEED_CHIP) begin
-          ca_index[s]  <= staged_data[9:0];
-          wpos[s]      <= staged_data[14:10];
-          l2_offset[s] <= staged_data[18:16];
-        end else if (code_write[s]) begin
-          ca_index[s] <= next_ca_index;
-          wpos[s]     <= next_wpos;
-        end
-
-        if (parked_write[s] && staged_field == FIELD_SEED_PCODE) begin
-          pstate[s] <= (staged_data[23:0] == 24'd0) ? 24'hFF_FFFF : staged_data[23:0];
-        end else if (code_write[s]) begin
-          pstate[s] <= next_pstate;
-        end
-      end
-    end
-  end
-
-  // NCO phases and replica history
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        car1_phase[s]   <= '0;
-        car1_cyc[s]     <= '0;
-        car2_phase[s]   <= '0;
-        car2_cyc[s]     <= '0;
-        code_frac[s]    <= '0;
-        wstart[s]       <= 1'b0;
-        epoch[s]        <= 1'b0;
-        history_near[s] <= '0;
-        history_far[s]  <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (code_write[s]) begin
-          car1_phase[s]   <= car1_sum[31:0];
-          car1_cyc[s]     <= next_car1_cyc;
-          car2_phase[s]   <= car2_sum[31:0];
-          car2_cyc[s]     <= next_car2_cyc;
-          code_frac[s]    <= code_sum[31:0];
-          wstart[s]       <= next_wstart;
-          epoch[s]        <= next_epoch;
-          history_near[s] <= next_near;
-          history_far[s]  <= next_far;
-        end
-      end
-    end
-  end
-
-  // Rates, pending rates and the apply counter. A dump loads one less than
-  // the apply distance because the dump sample itself is the first counted.
-  // The pending L1 rate holds the start time while armed, since rate writes
-  // are refused until the channel tracks.
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        rate[s]          <= '{default: '0};
-        pending_rate[s]  <= '{default: '0};
-        pending_valid[s] <= '0;
-        apply_count[s]   <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (start[s]) begin
-          apply_count[s] <= '0;
-        end else if (code_write[s] && tap1.epoch) begin
-          apply_count[s] <= COUNT_WIDTH'(RATE_APPLY_SAMPLES - 1);
-        end else if (code_write[s] && apply_count[s] != '0) begin
-          apply_count[s] <= apply_count[s] - COUNT_WIDTH'(1);
-        end
 
         for (int f = 0; f < RATES; f++) begin
-          if (parked_write[s] && staged_field == SEED_FIELD[f]) begin
-            rate[s][f] <= staged_data;
-          end else if (apply[s] && rate_accept[s] && staged_field == RATE_FIELD[f]) begin
-            rate[s][f] <= staged_data;
-          end else if (apply[s] && pending_valid[s][f]) begin
-            rate[s][f] <= pending_rate[s][f];
-          end
-
-          if (rate_accept[s] && staged_field == RATE_FIELD[f]) begin
-            pending_rate[s][f] <= staged_data;
-          end else if (f == 0 && parked_write[s] && staged_field == FIELD_ARM) begin
-            pending_rate[s][f] <= staged_data;
-          end
-
           if (start[s] || apply[s]) begin
             pending_valid[s][f] <= 1'b0;
-          end else if (rate_accept[s] && staged_field == RATE_FIELD[f]) begin
+          end else if (rate_write[s][f]) begin
             pending_valid[s][f] <= 1'b1;
           end
         end
@@ -912,81 +834,316 @@ module lane
     end
   end
 
-  // W-chip integrals and holds
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        w1[s]       <= '0;
-        w2i[s]      <= '0;
-        w2q[s]      <= '0;
-        s1[s]       <= 1'b0;
-        s1_valid[s] <= 1'b0;
-        h2i[s]      <= '0;
-        h2q[s]      <= '0;
-        h2_valid[s] <= 1'b0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (w_write[s]) begin
-          w1[s]       <= next_w1;
-          w2i[s]      <= next_w2i;
-          w2q[s]      <= next_w2q;
-          s1[s]       <= next_s1;
-          s1_valid[s] <= next_s1_valid && !combine;
-          h2i[s]      <= next_h2i;
-          h2q[s]      <= next_h2q;
-          h2_valid[s] <= next_h2_valid && !combine;
-        end
-      end
-    end
-  end
+  // Each register group of a slot has its own gate, which opens only when the
+  // group loads, so the flops need no hold multiplexer. The code gate also
+  // opens for SEED_CODE and then loads stray values into the phases, history
+  // and apply counter of the parked channel. This is harmless because the
+  // start sample reads them as zero or clears them.
+  for (genvar s = 0; s < SLOTS; s++) begin : bank
+    replica_t   [2:0]       history_near_reg;
+    p_replica_t [3:0]       history_far_reg;
+    logic [31:0]            car1_phase_reg;
+    logic [15:0]            car1_cyc_reg;
+    logic [31:0]            car2_phase_reg;
+    logic [15:0]            car2_cyc_reg;
+    logic [31:0]            code_frac_reg;
+    logic                   wstart_reg;
+    logic                   epoch_reg;
+    logic [9:0]             g1_reg;
+    logic [9:0]             g2_reg;
+    logic [4:0]             prn_reg;
+    logic [3:0]             pchip10_reg;
+    logic                   ca_cur_reg;
+    logic                   ca_prev_reg;
+    logic [COUNT_WIDTH-1:0] apply_count_reg;
+    logic [9:0]             ca_index_reg;
+    logic [4:0]             wpos_reg;
+    logic [2:0]             l2_offset_reg;
+    logic [23:0]            pstate_reg;
+    logic [11:0]            w1_reg;
+    logic [11:0]            w2i_reg;
+    logic [11:0]            w2q_reg;
+    logic                   s1_reg;
+    logic                   s1_valid_reg;
+    logic [11:0]            h2i_reg;
+    logic [11:0]            h2q_reg;
+    logic                   h2_valid_reg;
+    logic [19:0]            correlator_reg [6];
+    logic [19:0]            l2i_reg;
+    logic [19:0]            l2q_reg;
+    logic [19:0]            l1pw_reg;
+    dump_t                  dump_value;
 
-  // accumulators
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        correlator[s] <= '{default: '0};
-        l2i[s]        <= '0;
-        l2q[s]        <= '0;
-        l1pw[s]       <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (sum_write[s]) begin
-          correlator[s] <= next_correlator;
-          l2i[s]        <= next_l2i;
-          l2q[s]        <= next_l2q;
-          l1pw[s]       <= next_l1pw;
-        end
-      end
-    end
-  end
+    logic                   code_clk;
+    logic                   chip_clk;
+    logic                   pcode_clk;
+    logic                   w_clk;
+    logic                   sum_clk;
+    logic                   dump_clk;
+    logic [RATES-1:0]       rate_clk;
+    logic [RATES-1:0]       pending_clk;
 
-  // dump registers, taken before this sample's contribution and NCO update
-  always_ff @(posedge lane_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        dump_reg[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (code_write[s] && tap1.epoch) begin
-          dump_reg[s].ie       <= correlator[s][0];
-          dump_reg[s].qe       <= correlator[s][1];
-          dump_reg[s].ip       <= correlator[s][2];
-          dump_reg[s].qp       <= correlator[s][3];
-          dump_reg[s].il       <= correlator[s][4];
-          dump_reg[s].ql       <= correlator[s][5];
-          dump_reg[s].l2i      <= l2i[s];
-          dump_reg[s].l2q      <= l2q[s];
-          dump_reg[s].l1pw     <= l1pw[s];
-          dump_reg[s].ph1      <= {car1_cyc[s], car1_phase[s][31:16]};
-          dump_reg[s].ph2      <= {car2_cyc[s], car2_phase[s][31:16]};
-          dump_reg[s].time_tag <= in_time;
-          dump_reg[s].gen      <= generation[s];
+    clock_gate u_code_gate (
+      .clk         (lane_clk),
+      .enable      (code_enable[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (code_clk)
+    );
+
+    clock_gate u_chip_gate (
+      .clk         (lane_clk),
+      .enable      (chip_enable[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (chip_clk)
+    );
+
+    clock_gate u_pcode_gate (
+      .clk         (lane_clk),
+      .enable      (pcode_enable[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (pcode_clk)
+    );
+
+    clock_gate u_w_gate (
+      .clk         (lane_clk),
+      .enable      (w_write[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (w_clk)
+    );
+
+    clock_gate u_sum_gate (
+      .clk         (lane_clk),
+      .enable      (sum_write[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (sum_clk)
+    );
+
+    clock_gate u_dump_gate (
+      .clk         (lane_clk),
+      .enable      (dump_enable[s]),
+      .test_enable (clock_gate_test),
+      .gated_clk   (dump_clk)
+    );
+
+    // NCOs, history, code generator and apply counter
+    always_ff @(posedge code_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        car1_phase_reg   <= '0;
+        car1_cyc_reg     <= '0;
+        car2_phase_reg   <= '0;
+        car2_cyc_reg     <= '0;
+        code_frac_reg    <= '0;
+        wstart_reg       <= 1'b0;
+        epoch_reg        <= 1'b0;
+        history_near_reg <= '0;
+        history_far_reg  <= '0;
+        g1_reg           <= '0;
+        g2_reg           <= '0;
+        prn_reg          <= '0;
+        pchip10_reg      <= '0;
+        ca_cur_reg       <= 1'b0;
+        ca_prev_reg      <= 1'b0;
+        apply_count_reg  <= '0;
+      end else begin
+        car1_phase_reg   <= car1_sum[31:0];
+        car1_cyc_reg     <= next_car1_cyc;
+        car2_phase_reg   <= car2_sum[31:0];
+        car2_cyc_reg     <= next_car2_cyc;
+        code_frac_reg    <= code_sum[31:0];
+        wstart_reg       <= next_wstart;
+        epoch_reg        <= next_epoch;
+        history_near_reg <= next_near;
+        history_far_reg  <= next_far;
+
+        if (seed_code_write[s]) begin
+          g1_reg      <= staged_data[9:0];
+          g2_reg      <= staged_data[19:10];
+          prn_reg     <= staged_data[24:20];
+          pchip10_reg <= staged_data[28:25];
+          ca_cur_reg  <= staged_data[29];
+          ca_prev_reg <= staged_data[30];
+        end else begin
+          g1_reg      <= next_g1;
+          g2_reg      <= next_g2;
+          pchip10_reg <= next_pchip10;
+          ca_cur_reg  <= next_ca_cur;
+          ca_prev_reg <= next_ca_prev;
+        end
+
+        // A dump loads one less than the apply distance because the dump
+        // sample itself is the first counted.
+        if (stage1_fresh) begin
+          apply_count_reg <= '0;
+        end else if (tap1.epoch) begin
+          apply_count_reg <= COUNT_WIDTH'(RATE_APPLY_SAMPLES - 1);
+        end else if (apply_count[s] != '0) begin
+          apply_count_reg <= apply_count[s] - COUNT_WIDTH'(1);
         end
       end
     end
+
+    // chip counters and L2 offset
+    always_ff @(posedge chip_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        ca_index_reg  <= '0;
+        wpos_reg      <= '0;
+        l2_offset_reg <= '0;
+      end else if (seed_chip_write[s]) begin
+        ca_index_reg  <= staged_data[9:0];
+        wpos_reg      <= staged_data[14:10];
+        l2_offset_reg <= staged_data[18:16];
+      end else begin
+        ca_index_reg <= next_ca_index;
+        wpos_reg     <= next_wpos;
+      end
+    end
+
+    // P code generator
+    always_ff @(posedge pcode_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        pstate_reg <= '0;
+      end else if (seed_pcode_write[s]) begin
+        pstate_reg <= seed_pstate;
+      end else begin
+        pstate_reg <= next_pstate;
+      end
+    end
+
+    // Rates and pending rates. The pending L1 rate holds the start time
+    // while armed, since rate writes are refused until the channel tracks.
+    for (genvar f = 0; f < RATES; f++) begin : field
+      logic [31:0] rate_reg;
+      logic [31:0] pending_reg;
+
+      clock_gate u_rate_gate (
+        .clk         (lane_clk),
+        .enable      (rate_enable[s][f]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (rate_clk[f])
+      );
+
+      clock_gate u_pending_gate (
+        .clk         (lane_clk),
+        .enable      (pending_enable[s][f]),
+        .test_enable (clock_gate_test),
+        .gated_clk   (pending_clk[f])
+      );
+
+      always_ff @(posedge rate_clk[f] or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+          rate_reg <= '0;
+        end else if (seed_rate_write[s][f] || rate_write[s][f]) begin
+          rate_reg <= staged_data;
+        end else begin
+          rate_reg <= pending_reg;
+        end
+      end
+
+      always_ff @(posedge pending_clk[f] or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+          pending_reg <= '0;
+        end else begin
+          pending_reg <= staged_data;
+        end
+      end
+
+      assign rate[s][f]         = rate_reg;
+      assign pending_rate[s][f] = pending_reg;
+    end
+
+    // W-chip integrals and holds
+    always_ff @(posedge w_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        w1_reg       <= '0;
+        w2i_reg      <= '0;
+        w2q_reg      <= '0;
+        s1_reg       <= 1'b0;
+        s1_valid_reg <= 1'b0;
+        h2i_reg      <= '0;
+        h2q_reg      <= '0;
+        h2_valid_reg <= 1'b0;
+      end else begin
+        w1_reg       <= next_w1;
+        w2i_reg      <= next_w2i;
+        w2q_reg      <= next_w2q;
+        s1_reg       <= next_s1;
+        s1_valid_reg <= next_s1_valid && !combine;
+        h2i_reg      <= next_h2i;
+        h2q_reg      <= next_h2q;
+        h2_valid_reg <= next_h2_valid && !combine;
+      end
+    end
+
+    // accumulators
+    always_ff @(posedge sum_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        correlator_reg <= '{default: '0};
+        l2i_reg        <= '0;
+        l2q_reg        <= '0;
+        l1pw_reg       <= '0;
+      end else begin
+        correlator_reg <= next_correlator;
+        l2i_reg        <= next_l2i;
+        l2q_reg        <= next_l2q;
+        l1pw_reg       <= next_l1pw;
+      end
+    end
+
+    // dump register, taken before this sample's contribution and NCO update
+    always_ff @(posedge dump_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        dump_value <= '0;
+      end else begin
+        dump_value.ie       <= correlator[s][0];
+        dump_value.qe       <= correlator[s][1];
+        dump_value.ip       <= correlator[s][2];
+        dump_value.qp       <= correlator[s][3];
+        dump_value.il       <= correlator[s][4];
+        dump_value.ql       <= correlator[s][5];
+        dump_value.l2i      <= l2i[s];
+        dump_value.l2q      <= l2q[s];
+        dump_value.l1pw     <= l1pw[s];
+        dump_value.ph1      <= {car1_cyc[s], car1_phase[s][31:16]};
+        dump_value.ph2      <= {car2_cyc[s], car2_phase[s][31:16]};
+        dump_value.time_tag <= in_time;
+        dump_value.gen      <= generation[s];
+      end
+    end
+
+    // bank outputs
+    assign car1_phase[s]   = car1_phase_reg;
+    assign car1_cyc[s]     = car1_cyc_reg;
+    assign car2_phase[s]   = car2_phase_reg;
+    assign car2_cyc[s]     = car2_cyc_reg;
+    assign code_frac[s]    = code_frac_reg;
+    assign wstart[s]       = wstart_reg;
+    assign epoch[s]        = epoch_reg;
+    assign g1[s]           = g1_reg;
+    assign g2[s]           = g2_reg;
+    assign prn[s]          = prn_reg;
+    assign pchip10[s]      = pchip10_reg;
+    assign ca_cur[s]       = ca_cur_reg;
+    assign ca_prev[s]      = ca_prev_reg;
+    assign apply_count[s]  = apply_count_reg;
+    assign ca_index[s]     = ca_index_reg;
+    assign wpos[s]         = wpos_reg;
+    assign l2_offset[s]    = l2_offset_reg;
+    assign pstate[s]       = pstate_reg;
+    assign w1[s]           = w1_reg;
+    assign w2i[s]          = w2i_reg;
+    assign w2q[s]          = w2q_reg;
+    assign s1[s]           = s1_reg;
+    assign s1_valid[s]     = s1_valid_reg;
+    assign h2i[s]          = h2i_reg;
+    assign h2q[s]          = h2q_reg;
+    assign h2_valid[s]     = h2_valid_reg;
+    assign correlator[s]   = correlator_reg;
+    assign l2i[s]          = l2i_reg;
+    assign l2q[s]          = l2q_reg;
+    assign l1pw[s]         = l1pw_reg;
+    assign history_near[s] = history_near_reg;
+    assign history_far[s]  = history_far_reg;
+    assign dump_reg[s]     = dump_value;
   end
 
   always_ff @(posedge lane_clk or negedge rst_core_n) begin
