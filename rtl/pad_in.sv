@@ -2,7 +2,7 @@
 // pad_in.sv : input pad cell wrapper
 // ----------------------------------------------------------------------------
 module pad_in (
-  input  logic pad,
+  input  wire  pad,
   output logic core
 );
 

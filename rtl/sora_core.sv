@@ -5,7 +5,8 @@ module sora_core
   import sora_pkg::*;
 #(
   parameter int CHANNELS = 9,
-  parameter int LANES    = (CHANNELS + 2) / 3
+  parameter int LANES    = (CHANNELS + 2) / 3,
+  parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic       core_clk,
   input  logic       smp_clk,
@@ -199,7 +200,7 @@ module sora_core
     );
   end
 
-  assign dump_data = lane_dump[dump_sel_lane];
+  assign dump_data = lane_dump[dump_sel_lane[LANE_BITS-1:0]];
 
   // ==========================================================================
   // Dump queue, loop engine and slip test
