@@ -35,6 +35,8 @@ def workload():
         (28, 3700, 26, 18, 13, 1),
         (31, 4800, 30, 21, 15, 0),
     ]
+    # CHANNELS is 6, so six of the nine satellites, spread over the Doppler range
+    plan = [plan[index] for index in (0, 2, 4, 5, 6, 8)]
     sats = [sc.make_satellite(k, prn, doppler, a1c, a1p, a2p, delay, 200 + 83 * k)
             for k, (prn, doppler, a1c, a1p, a2p, delay) in enumerate(plan)]
     return sc.Scenario(name="workload", seed=1, satellites=sats, scintillation=True,

@@ -11,9 +11,13 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic clear_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // In test mode the soft resets must not clear these flops, which shift in a scan chain
+  assign clear_n = test_mode ? por_n : rst_in_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin

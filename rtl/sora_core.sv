@@ -4,7 +4,7 @@
 module sora_core
   import sora_pkg::*;
 #(
-  parameter int CHANNELS = 9,
+  parameter int CHANNELS = 6,
   parameter int LANES    = (CHANNELS + 2) / 3,
   parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (

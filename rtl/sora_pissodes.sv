@@ -2,7 +2,7 @@
 // sora_pissodes.sv : chip top with pad ring
 // ----------------------------------------------------------------------------
 module sora_pissodes #(
-  parameter int CHANNELS = 9
+  parameter int CHANNELS = 6
 ) (
   input  logic       core_clk,
   input  logic       smp_clk,
