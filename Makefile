@@ -4,7 +4,7 @@
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD    := $(ROOT)/build
-CHANNELS ?= 9
+CHANNELS ?= 6
 
 .PHONY: all help
 all: gds

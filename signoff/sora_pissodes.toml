@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/sora_pissodes.v"
-def   = "build/flow/final/sora_pissodes.def"
-gds   = "build/flow/final/sora_pissodes.gds"
+def   = "build/flow/5_final.def"
+gds   = "build/flow/sora_pissodes.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +28,36 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Output pads drive the board's 10 pF, above their Liberty limit but inside their tables
+[[timing.macro_pin]]
+name   = ["u_pad_host_tx_valid.u_pad/pad", "u_pad_host_tx_data0.u_pad/pad", "u_pad_host_tx_data1.u_pad/pad", "u_pad_host_tx_data2.u_pad/pad", "u_pad_host_tx_data3.u_pad/pad", "u_pad_slip_alarm.u_pad/pad", "u_pad_time_mark.u_pad/pad", "u_pad_scan_out0.u_pad/pad", "u_pad_scan_out1.u_pad/pad", "u_pad_scan_out2.u_pad/pad", "u_pad_scan_out3.u_pad/pad"]
+reason = "board load of 10 pF, within the pad's delay tables though above its max_capacitance"
+
+# Scan is inserted in the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Corners, with the pad ring's Liberty beside the kit's cells and SRAMs
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
