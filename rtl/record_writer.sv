@@ -196,6 +196,10 @@ module record_writer (
     end
   end
 
+  // One Gray bit per edge, so the host synchroniser never sees a torn pointer
+  gray_one_bit: assert property (@(posedge core_clk) disable iff (!rst_hfifo_core_n)
+    $countones(wr_gray ^ $past(wr_gray)) <= 1);
+
   // ==========================================================================
   // Gate enable
   // ==========================================================================

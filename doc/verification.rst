@@ -1,0 +1,276 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : testbench runs and what each one checks
+.. ---------------------------------------------------------------------------
+
+==================================
+Sora-Pissodes verification plan
+==================================
+
+The self-checking testbench ``sora_tb`` drives ``sora_pissodes`` through its
+pins only. It generates the antenna samples of a scenario with the algorithm of
+the Sora-Pissodes test stimulus, seeds and configures the chip over the host
+link, and compares every record that the chip sends with the records that the
+reference model lists for the same scenario. It was written from the
+Sora-Pissodes interface specification, without reference to the RTL beyond the
+port list of the top level. Each run is selected by ``+test=NAME`` and ends
+with the line ``BENCH PASS`` or ``BENCH FAIL``.
+
+=============
+1. Testbench
+=============
+
+1.1 Structure
+=============
+
+The testbench is written in SystemVerilog and builds in Verilator with
+``--binary --timing`` and in the four-state simulator. It uses no DPI, writes no
+file, sets no parameter of the design and reads no signal inside it. Its parts
+are listed below.
+
+=========================  ===========================================================
+File                       Contents
+=========================  ===========================================================
+tb/sora_tb.sv              top module ``sora_tb``, clocks, pins, run selection
+tb/sora_stim.svh           package ``sora_stim_pkg``: sample generator, code generator
+tb/sora_tb_samples.svh     sample pins, TB tracking, scenario files
+tb/sora_tb_link.svh        request driver, transmit monitor, register access
+tb/sora_tb_records.svh     scoreboard against the expected records
+tb/sora_tb_checks.svh      port assertions and output watchers
+tb/sora_tb_runs.svh        one task per run
+=========================  ===========================================================
+
+1.2 Clocks
+==========
+
+Each clock runs at its specified period. The core clock takes its period from
+``+period_ns`` when given. The phases below were chosen so that edges of
+``smp_clk`` and ``host_clk`` never coincide, which makes the sample index of a
+reset release exact in every simulator.
+
+===========  ===========  ==============  ==========================================
+Clock        Period (ns)  First edge (ns)  Notes
+===========  ===========  ==============  ==========================================
+core_clk     8.333        4.167           ``+period_ns`` overrides the period
+smp_clk      26.18        14.465          stopped until the run starts the samples
+host_clk     40.0         23.1
+===========  ===========  ==============  ==========================================
+
+Host link inputs and sample pins are driven on the falling edge of their clock,
+so the chip samples them half a period later. A request therefore starts in the
+cycle right after the response that frees the link.
+
+1.3 Stimulus and sample index
+=============================
+
+The sample generator repeats the integer algorithm of the test stimulus
+exactly, including the W-bit draws, scintillation and the slip step. It was
+compared word for word with the reference model over the first 300,000 samples
+of the workload, 700,000 of the slip case and 20,000 of the seed_idle case,
+with no difference.
+
+The word on the pins at the third rising ``smp_clk`` edge after the sample
+FIFO's reset is released has TB 0 after ``rst_n`` or a core reset (interface
+specification, section 2.3). The testbench counts those edges itself and knows
+the TB of every word that it drives. Runs that compare records keep
+``smp_clk`` stopped while they configure and seed the chip, then start it, so
+that TB equals the stimulus sample index as the model assumes. Every seed is
+computed from the bench's own code generator and compared with the seed words
+of the scenario file before it is written.
+
+1.4 Scoreboard
+==============
+
+The expected records are read from ``tests/cases/RUN.exp.hex`` and looked up by
+channel, type and time, since these identify a record. A received record must
+match all five words, and the records of one channel and type must arrive in
+sequence order. A record with a time after the run length is not compared. At
+the end every expected record up to the run length must have arrived. Runs in
+which records may be lost by design accept gaps in the sequence, but never a
+record that differs from the model. Every record, compared or not, must have
+status 0, a channel below CHANNELS and zero in its unused fields.
+
+1.5 Port assertions
+===================
+
+The assertions below hold in every run.
+
+=================  ========================================================================
+Assertion          Rule
+=================  ========================================================================
+a_tx_hold          While ``host_tx_valid`` is 1 and ``host_tx_ready`` is 0, both
+                   ``host_tx_valid`` and ``host_tx_data`` keep their values at the next edge
+a_host_defined     ``host_tx_valid``, and ``host_tx_data`` while valid, are never unknown
+a_core_defined     ``slip_alarm`` and ``time_mark`` are never unknown
+=================  ========================================================================
+
+The hold rule is not checked while ``rst_n`` is low. The unknown checks start
+three host cycles into the first reset, which is where every output must have
+been reset.
+
+=======
+2. Runs
+=======
+
+2.1 List of runs
+================
+
+The runs are listed below with the review findings (Sora-Pissodes design
+review) that each one covers.
+
+=====================  ==================================================================  ====================
+Run                    Checks                                                              Findings
+=====================  ==================================================================  ====================
+workload               every channel tracking, records bit-exact, latency and overrun      DR-1, DR-3, DR-13,
+                       figures, no drop, no late rate write                                DR-15, S-2, S-5
+idle                   samples running with every channel parked, reset values, errors,   DR-8
+                       PPS, time mark, a quiet window for idle power
+requests               one outstanding request, drops counted, gaps, ready toggling        DR-4
+reset_core             core hold in mid-record, padded record, refusals, first access      DR-5, DR-11, DR-12,
+                                                                                           S-4
+reset_sample           sample hold in mid-traffic, TB stops and resumes, channels kept     DR-5
+reset_link             link reset as records are written, 16-cycle pulse, first nibble     DR-5, DR-12
+reset_por              ``rst_n`` in mid-response, reset values, reseed                     DR-5, DR-11
+record_full            buffer overflow with ``host_tx_ready`` low, then toggling           DR-9, S-3
+epochs_park_reseed     coincident epochs, park with the dump queued, reseed                DR-2, DR-3, DR-10,
+                                                                                           S-6
+seed_idle              one channel seeded from full idle, records bit-exact                DR-1, DR-11, S-2
+slip                   L1 phase step, slip record, alarm and flag clearing                 S-1
+=====================  ==================================================================  ====================
+
+2.2 workload
+============
+
+The nine satellites of the workload scenario are seeded into channels 0 to 8
+with the scenario's gains, and the run lasts the scenario's run length of
+1,345,000 samples. All 135 expected records must arrive and match. The run then
+reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
+``FIGURE loop_latency_cycles`` and ``FIGURE sample_overruns``. The latency must
+be exactly 32 core cycles, as the loop engine's schedule states, and the
+overrun count must be 0. RECORD_DROPS and LATE_RATES must be 0, and SLIP_FLAGS
+and ``slip_alarm`` must agree with the slip records of the model. The run also
+prints ``FIGURE load_from_ns`` and ``FIGURE load_to_ns`` around the stretch in
+which every channel tracks, as the window for full-load power.
+
+2.3 idle
+========
+
+The samples run from power-on with receiver noise only and every channel
+parked. The run reads every register against its reset value, provokes each
+kind of error response, writes and reads back every read-write register, and
+arms and parks a channel to check its status and generation. A PPS pulse must
+give a PPS_TIME within 8 samples before the TB at the pins. With MARK_PERIOD at
+40, ``time_mark`` must have a period of 40 samples within 0.1 sample and a high
+time of 20 samples within 40 ns, and values 1 and 0 must act as 2. The run then
+restores MARK_PERIOD and holds the link quiet for 8,000 samples, between
+``FIGURE idle_from_ns`` and ``FIGURE idle_to_ns``, during which no packet, no
+slip alarm and no ``time_mark`` edge may appear.
+
+2.4 requests
+============
+
+With ``host_tx_ready`` low, three requests are sent back to back. Only the
+first may be answered once ready rises, the write among the dropped ones must
+have no effect, and REQUEST_DROPS must read 2. A request that begins two cycles
+after the end of an outstanding one, and so ends after its response, must be
+dropped whole, and the request after it answered. A request whose first nibble
+falls on the edge that transfers the last response nibble must also be dropped
+(interface specification, section 3.4). The run then sends requests with
+random gaps and reads responses under a toggling ready.
+
+2.5 reset_core
+==============
+
+The workload is run until the first records are sent at the twentieth epoch.
+Part way through the first record, ``host_tx_ready`` is held low so that more
+records queue behind it, and the core hold is set. The stalled record must
+still be offered. When ready rises, its remaining nibbles must all be 0xF,
+apart from the one already on the pins, so that the record keeps its 40
+nibbles and ends in status 0xF. The nibbles sent before the hold must match
+the model's record. No other record may appear after it. While the core is
+held, core addresses must be refused with 0x4, LINK_STATUS must read 0x5 and
+``time_mark`` and ``slip_alarm`` must be 0. After the hold is cleared the run
+polls LINK_STATUS until bit 2 clears, and the first request after that, a seed
+write, must be accepted. Every register must then hold its reset value, and a
+channel seeded again must track without raising a slip over two epochs.
+
+2.6 reset_sample
+================
+
+After the first epoch of the workload, the sample hold is set. TIMEBASE must
+stop and LINK_STATUS must read 0x2, while every channel stays tracking and the
+core registers keep their values. The first request after the hold is cleared
+reads TIMEBASE, which must lie between the held value and the held value plus
+the samples driven since the release. Later TIMEBASE must follow the samples at
+the pins within 12 samples, and SAMPLE_OVERRUNS must stay 0.
+
+2.7 reset_link
+==============
+
+Before the reset, one request is dropped so that REQUEST_DROPS reads 1, and
+MARK_PERIOD is set to 1000. At the twentieth epoch of the workload, as the first
+records are written, the link reset is requested. ``host_tx_valid`` must stay
+0 for the 16 cycles after the last nibble of the reset response, and a request
+whose first nibble is taken on the first edge after them must be answered, with
+REQUEST_DROPS reading 0. The holds, MARK_PERIOD, CONTROL and the channel states
+must be unchanged. At least one record must be delivered after the pulse, every
+delivered record must match the model, and RECORD_DROPS must not exceed the
+number of records lost.
+
+2.8 reset_por
+=============
+
+After the first epoch of the workload, ``rst_n`` falls while a response is on
+the wire and stays low for 300 ns. During that time ``host_tx_valid``,
+``slip_alarm`` and ``time_mark`` must be 0. The first request after release is
+taken from the third ``host_clk`` edge after ``rst_n`` rises, since the first
+two clock the reset synchroniser, and must be answered. All registers must then
+hold their reset values, no record may appear, and a channel seeded again must
+track without raising a slip.
+
+2.9 record_full
+===============
+
+The workload is run with SLIP_THRESHOLD 0 and SLIP_SPACING 1, so that every
+channel also sends a slip record at the first full history, with
+``host_tx_ready`` held low until the records overflow the buffer and then
+toggling at random. The 100 Hz and statistics records that arrive must match the
+model. The slip records must fall on dump times, one per channel and dump of
+the expected set, in time order. RECORD_DROPS must equal the number of records
+that never arrived, and must not be 0.
+
+2.10 epochs_park_reseed
+=======================
+
+All channels but the last are seeded with the same satellite of the seed_idle
+scenario at the same sample, so that their epochs coincide and their dumps
+queue together. The second-last channel, which is served last, is parked while
+its first dump waits in the queue, about 350 ns after the dumps are captured.
+QUEUE_WAIT_MAX must then be above 0. That channel and the last one, never used
+before, are then seeded identically. The channels started together must send
+identical 100 Hz records apart from the channel number, and the reseeded
+channel must send the same record as the fresh one apart from channel and
+generation (1 against 0), which it would not if the old dump had written its
+state or rates. LATE_RATES and RECORD_DROPS must be 0.
+
+2.11 seed_idle
+==============
+
+The samples start with every channel parked and every lane gated, and the
+channel of the seed_idle scenario is seeded and armed at once. It must be armed,
+then tracking from its start sample, and its records must match the model.
+
+2.12 slip
+=========
+
+The two satellites of the slip scenario are tracked, and an L1 phase step of
+0.3 cycle is applied at the scenario's sample. ``slip_alarm`` must stay low until
+the sample of the first expected slip record and must be high when a slip
+record arrives. All records must match the model. SLIP_FLAGS must show the
+channels that slipped, a write of 1 to the other bits must leave it unchanged,
+and a write of 1 to its set bits must clear it and drop ``slip_alarm``.
+
+==========
+3. Results
+==========
+
+Results are filled in from the latest run of every test.
