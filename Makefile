@@ -15,3 +15,4 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk

@@ -4,10 +4,26 @@
 include = "signoff/sora_pissodes.limits.toml"
 design  = "design.json"
 
+# Power is measured on the workload's busy window by default. The idle check
+# runs the same item again with -D on the idle run and its quiet window.
+[vars]
+power_run  = "test=workload"
+power_from = "load_from_ns"
+power_to   = "load_to_ns"
+
 [files]
 synth = "build/flow/synth/sora_pissodes.v"
 def   = "build/flow/5_final.def"
 gds   = "build/flow/sora_pissodes.gds"
+
+# The layout was made with the kit's technology, cell and I/O LEFs and the
+# flow platform's bond pad. The stock list lacks the I/O cells and the bond
+# pad, and its technology LEF lacks the top via rules of the power grid.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[mode]]
 name = "func"
@@ -61,3 +77,46 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Power on a bench run's activity
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+
+# Port budgets that the specification sets beyond the locked ones
+# slip_alarm and time_mark: core_clk outputs that the board reads as levels
+[[timing.port]]
+name      = ["slip_alarm", "time_mark"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+load_ff   = 10000
+against   = "pin"
+
+# Scan outputs carry nothing in func
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+load_ff   = 10000
+against   = "pin"
+
+# Shift: every register on host_clk, the tester at the host link's budgets
+[[timing.port]]
+name     = ["scan_in*", "host_rx_valid", "host_rx_data*", "host_tx_ready"]
+modes    = ["shift"]
+input_ns = [2.0, 18.0]
+against  = "pin"
+
+[[timing.port]]
+name     = ["smp_l1_*", "smp_l2_*"]
+modes    = ["shift"]
+input_ns = [2.0, 12.0]
+against  = "pin"
+
+[[timing.port]]
+name      = ["scan_out*", "host_tx_valid", "host_tx_data*", "slip_alarm", "time_mark"]
+modes     = ["shift"]
+output_ns = [0.0, 28.0]
+load_ff   = 10000
+against   = "pin"

@@ -1,0 +1,223 @@
+# =============================================================================
+# flow.mk : synthesis to GDS, stage by stage
+# =============================================================================
+
+FLOW_BUILD  := $(BUILD)/flow
+SYNTH_DIR   := $(FLOW_BUILD)/synth
+LOGS        := $(FLOW_BUILD)/logs
+NETLIST     := $(SYNTH_DIR)/sora_pissodes.v
+RTL_FILES   := $(ROOT)/rtl/sora_pkg.sv $(filter-out $(ROOT)/rtl/sora_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+               RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+KIT         := $(PDK_ROOT)/ihp-sg13g2
+KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
+GDS         := $(FLOW_BUILD)/sora_pissodes.gds
+
+export ROOT FLOW_BUILD SYNTH_DIR NETLIST RTL_FILES SRAM_MACROS CHANNELS
+
+FLOW_COMMON := $(ROOT)/flow/settings.tcl $(ROOT)/flow/common.tcl $(wildcard $(ROOT)/tools/hooks/*.tcl)
+FUNC_SDC    := $(ROOT)/constraints/func.sdc
+SHIFT_SDC   := $(ROOT)/constraints/shift.sdc
+
+# $(call layout,SCRIPT,LOG): one session of the layout tool, log kept
+define layout
+	@mkdir -p $(LOGS)
+	$(LAYOUT) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+	@grep -h -E '^[0-9a-z_]+ +wns' $(LOGS)/$(2).log || true
+endef
+
+.PHONY: synth floorplan place cts route eco gds image flow-ci ci-place FORCE
+
+synth:     $(NETLIST)
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+place:     $(FLOW_BUILD)/2_place.odb
+cts:       $(FLOW_BUILD)/3_cts.odb
+route:     $(FLOW_BUILD)/4_route.odb
+eco:       $(FLOW_BUILD)/5_final.odb
+gds:       $(GDS)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(SYNTH_DIR)/channels: FORCE
+	@mkdir -p $(@D)
+	@echo $(CHANNELS) | cmp -s - $@ || echo $(CHANNELS) > $@
+
+$(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SYNTH_DIR)/channels
+	@mkdir -p $(SYNTH_DIR)/units $(LOGS)
+	SYNTH_UNITS=0 $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	SYNTH_UNITS=1 SYNTH_DIR=$(SYNTH_DIR)/units $(SYNTHESIZE) > $(LOGS)/synth_units.log 2>&1 \
+		|| { tail -40 $(LOGS)/synth_units.log; exit 1; }
+	NETLIST=$(SYNTH_DIR)/units/sora_pissodes.v $(LAYOUT) $(ROOT)/flow/unit_report.tcl \
+		> $(LOGS)/unit_report.log 2>&1 || { tail -40 $(LOGS)/unit_report.log; exit 1; }
+	@cat $(SYNTH_DIR)/units.rpt
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) \
+		$(addprefix $(ROOT)/flow/,floorplan.tcl pads.tcl macros.tcl clock_root.tcl scan_swap.tcl pdn.tcl)
+	@rm -f $(FLOW_BUILD)/reports/summary.txt
+	$(call layout,$(ROOT)/flow/floorplan.tcl,1_floorplan)
+
+$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) \
+		$(ROOT)/flow/place.tcl $(ROOT)/flow/scan_stitch.tcl
+	$(call layout,$(ROOT)/flow/place.tcl,2_place)
+
+$(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/2_place.odb $(SHIFT_SDC) $(FLOW_COMMON) \
+		$(ROOT)/flow/cts.tcl $(ROOT)/flow/sram_clock.tcl $(ROOT)/flow/cts_shift.tcl
+	$(call layout,$(ROOT)/flow/cts.tcl,3_cts_func)
+	$(call layout,$(ROOT)/flow/cts_shift.tcl,3_cts_shift)
+
+$(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(FLOW_COMMON) $(ROOT)/flow/route.tcl
+	$(call layout,$(ROOT)/flow/route.tcl,4_route)
+
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FLOW_COMMON) $(ROOT)/flow/eco.tcl
+	$(call layout,$(ROOT)/flow/eco.tcl,5_final)
+
+# =============================================================================
+# GDS: merge, seal ring, metal fill
+# =============================================================================
+
+KLAYOUT_KIT := KLAYOUT_PATH=$(KIT)/libs.tech/klayout PDK=ihp-sg13g2 $(PINNED) klayout -n sg13g2 -zz
+
+$(GDS): $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/merge_gds.py
+	$(PINNED) klayout -zz -r $(ROOT)/flow/merge_gds.py \
+		-rd def_file=$(FLOW_BUILD)/5_final.def -rd gds_file=$(FLOW_BUILD)/merged.gds \
+		> $(LOGS)/gds_merge.log 2>&1 || { tail -20 $(LOGS)/gds_merge.log; exit 1; }
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FLOW_BUILD)/5_final.def); \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+		-rd input=$(FLOW_BUILD)/merged.gds -rd output=$(FLOW_BUILD)/sealed.gds \
+		> $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FLOW_BUILD)/sealed.gds \
+		> $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+image: $(ROOT)/doc/layout.png
+
+$(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_FILE=$@ IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		$(PINNED) openroad -exit -no_init $(ROOT)/flow/image.tcl > $(LOGS)/image.log 2>&1 \
+		|| { tail -20 $(LOGS)/image.log; exit 1; }
+
+# =============================================================================
+# CI: through global placement, with the checks that gate a landing
+# =============================================================================
+
+# Checks that read a built database take it as it stands (order-only), so that
+# an RTL edit never starts a new layout behind a check.
+
+flow-ci: $(FLOW_BUILD)/2_place.odb
+	CHECK_MODE=func  CHECK_SDC=$(FUNC_SDC)  $(LAYOUT) $(ROOT)/flow/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 \
+		|| { tail -30 $(LOGS)/ci_func.log; exit 1; }
+	CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) $(LAYOUT) $(ROOT)/flow/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 \
+		|| { tail -30 $(LOGS)/ci_shift.log; exit 1; }
+	@! grep -h -E '$(LAYOUT_UNMATCHED)' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log \
+		|| { echo "a constraint matches nothing"; exit 1; }
+	@grep -h "^check" $(LOGS)/ci_func.log $(LOGS)/ci_shift.log
+	$(MAKE) --no-print-directory check-floorplan
+	@mkdir -p $(FLOW_BUILD)/ci
+	cp $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/ci/placed.def
+	cp $(FLOW_BUILD)/2_place.v $(FLOW_BUILD)/ci/placed.v
+
+ci-place: flow-ci
+
+# =============================================================================
+# Floorplan and scan check, with the bad input that it must reject
+# =============================================================================
+
+.PHONY: check-floorplan check-floorplan-bad clock-report shift-sim equiv
+
+CHECK_DB ?= $(FLOW_BUILD)/2_place.odb
+
+check-floorplan: | $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) $(ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E ' (pass|FAIL) ' $(LOGS)/check_floorplan.log; exit $$status
+
+check-floorplan-bad: | $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	@if CHECK_DB=$(CHECK_DB) FLOORPLAN_SETTINGS=$(ROOT)/tests/cases/floorplan_bad_settings.tcl \
+		$(LAYOUT) $(ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "the floorplan check passed a bad input"; exit 1; \
+	fi
+	@grep -E ' FAIL ' $(LOGS)/check_floorplan_bad.log
+	@echo "the floorplan check rejects the bad input, as it must"
+
+# =============================================================================
+# Clock report at the slow corner
+# =============================================================================
+
+CLOCK_DB ?= $(FLOW_BUILD)/5_final.odb
+
+clock-report: | $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt CLOCK_SPEF=$(CLOCK_SPEF) \
+		$(LAYOUT) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 \
+		|| { tail -20 $(LOGS)/clock_report.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_report.txt
+
+# =============================================================================
+# Scan shift simulation of the layout netlist
+# =============================================================================
+
+SHIFT_NETLIST ?= $(FLOW_BUILD)/5_final.v
+# The kit's cell models have no delays, so a flop behind a deeper branch of
+# the clock tree would take its neighbour's new value in the same edge. The
+# simulation reads a build copy whose flop and latch outputs lag by 100 ps.
+CELL_MODELS := $(FLOW_BUILD)/shift/sg13g2_stdcell_q_delay.v
+KIT_VERILOG := \
+	$(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CELL_MODELS) \
+	$(KIT)/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+$(CELL_MODELS): $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $< > $@
+
+shift-sim: $(CELL_MODELS) | $(SHIFT_NETLIST)
+	@mkdir -p $(FLOW_BUILD)/shift
+	printf '%s\n' $(KIT_VERILOG) $(SHIFT_NETLIST) $(ROOT)/scripts/shift_tb.sv > $(FLOW_BUILD)/shift/files.f
+	lengths=$$(awk '$$3 == "length" {printf "+length%s=%s ", $$2, $$4}' $(FLOW_BUILD)/reports/scan_chains.txt); \
+	$(SIMULATE) -f $(FLOW_BUILD)/shift/files.f --top shift_tb $(SIM_OPTIONS) $$lengths \
+		> $(LOGS)/shift_sim.log 2>&1; status=$$?; \
+	grep -E '^(chain|shift)|ERROR' $(LOGS)/shift_sim.log; exit $$status
+
+# =============================================================================
+# Equivalence of the placed netlist with the RTL
+# =============================================================================
+
+EQUIV_DIR     := $(realpath $(BUILD))/flow/equiv
+EQUIV_NETLIST ?= $(FLOW_BUILD)/2_place.v
+EQUIV_LIBS    := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+
+equiv: | $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
+	$(REFERENCE) --top sora_pissodes -G CHANNELS=$(CHANNELS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+		--all-boxes --remove-port scan_out -o $(EQUIV_DIR)/in/ref_raw.v $(RTL_FILES) > $(LOGS)/equiv_ref.log 2>&1 \
+		|| { tail -20 $(LOGS)/equiv_ref.log; exit 1; }
+	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_DIR)/in/ref_raw.v $(EQUIV_DIR)/in/ref.v
+	cp $(EQUIV_DIR)/in/ref_raw.v.boxes $(EQUIV_DIR)/in/ref.v.boxes
+	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	echo "$$equivalence_job" > $(EQUIV_DIR)/job.yml
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yml > $(LOGS)/equiv.log 2>&1; \
+	status=$$?; tail -15 $(LOGS)/equiv.log; exit $$status
+
+# Netlists and DEFs are written with each stage's database
+$(FLOW_BUILD)/%.v $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
+	@test -f $@

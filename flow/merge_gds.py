@@ -1,0 +1,56 @@
+# =============================================================================
+# merge_gds.py : routed DEF and cell layouts into one GDS
+# =============================================================================
+
+import os
+import sys
+
+import pya
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+refs = os.path.join(kit, "libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram_macros = os.environ["SRAM_MACROS"].split()
+
+lef_files = [
+    os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(refs, "sg13g2_io", "lef", "sg13g2_io.lef"),
+    os.path.join(platform, "lef", "bondpad_70x70.lef"),
+] + [os.path.join(refs, "sg13g2_sram", "lef", f"{macro}.lef") for macro in sram_macros]
+
+gds_files = [
+    os.path.join(refs, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+    os.path.join(refs, "sg13g2_io", "gds", "sg13g2_io.gds"),
+    os.path.join(platform, "gds", "bondpad_70x70.gds"),
+] + [os.path.join(refs, "sg13g2_sram", "gds", f"{macro}.gds") for macro in sram_macros]
+
+# -----------------------------------------------------------------------------
+# DEF with the kit's layer map; cells take their GDS layouts
+# -----------------------------------------------------------------------------
+
+technology = pya.Technology()
+technology.load(os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_layout_files = gds_files
+
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821, given by -rd
+
+# Every placed cell must have drawn a layout; an empty one means a missing GDS.
+top = layout.top_cell()
+empty = []
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.bbox().empty():
+        empty.append(cell.name)
+if empty:
+    print("cells without layout: " + " ".join(sorted(empty)))
+    sys.exit(1)
+
+layout.write(gds_file)  # noqa: F821, given by -rd
+print(f"merged {def_file} into {gds_file}, top cell {top.name}")  # noqa: F821

@@ -1,0 +1,162 @@
+# =============================================================================
+# settings.tcl : layout settings by stage
+# =============================================================================
+
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top        sora_pissodes
+
+set sram_macros {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set bond_pad   bondpad_70x70
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Core side from the first synthesis: standard-cell area after the scan swap,
+# plus a share for clock tree, hold and repair, and the SRAMs, at the target
+# utilization. The share is the growth measured from the scan netlist to the
+# routed design in run r01 (8 %). A fixed side, once chosen, is set in
+# core_side (or CORE_SIDE).
+set utilization_target 0.52
+set repair_share       0.08
+set core_side          [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : ""}]
+
+# Ring from the die edge: bond pad 70, seal ring offset 70, I/O cell 180 and a
+# gap of 20 that holds the core supply ring.
+set ring_offset        140.0
+set io_length          180.0
+set core_margin        340.0
+
+# Pad order on each side, west and east from south to north, south and north
+# from west to east. Supply tokens take the next pad of that kind on the side.
+set pad_order(west) {
+    VSS VDD IOVSS IOVDD
+    smp_l2_q[1] smp_l2_q[0] smp_l2_i[1] smp_l2_i[0] smp_clk
+    smp_l1_i[0] smp_l1_i[1] smp_l1_q[0] smp_l1_q[1]
+    IOVSS VDD VSS
+}
+set pad_order(east) {
+    IOVSS host_tx_data[3] host_tx_data[2] host_tx_data[1] host_tx_data[0]
+    host_tx_valid VDD host_clk VSS host_tx_ready host_rx_valid
+    host_rx_data[0] host_rx_data[1] host_rx_data[2] host_rx_data[3] IOVDD
+}
+set pad_order(south) {
+    scan_in[0] scan_out[0] scan_in[1] scan_out[1] IOVSS IOVDD
+    test_mode scan_en rst_n VDD core_clk VSS
+    scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+}
+set pad_order(north) {
+    VDD VSS IOVDD VDD VSS IOVSS IOVDD VDD
+    pps_in time_mark slip_alarm
+    VSS IOVSS IOVDD VDD VSS
+}
+set supply_masters {
+    VDD   sg13g2_IOPadVdd
+    VSS   sg13g2_IOPadVss
+    IOVDD sg13g2_IOPadIOVdd
+    IOVSS sg13g2_IOPadIOVss
+}
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# SRAM rows from north to south: instance, row, end of the row it is pushed
+# to, orientation. R0 puts the pins on the south edge, MX on the north edge.
+set sram_rows {
+    u_detrend_l1 N1 west R0
+    u_stats      N1 east R0
+    u_detrend_l2 N2 west MX
+    u_slip_hist1 S2 west R0
+    u_record_buf S2 east R0
+    u_loop_state S1 west MX
+    u_slip_hist0 S1 east MX
+}
+
+# Channels between the rows, edge to edge of the macros: filter channel
+# between N1 and N2, loop channel between S2 and S1.
+set filter_channel     230.0
+set loop_channel       280.0
+set halo_pin_edge      40.0
+set halo_other         20.0
+set clock_gap_least    100.0
+
+# The east macros stand this far in from the core edge, so that the host link
+# pads' wires pass them in the routing layers; flush with the edge, the 20 um
+# between core and pads ran out of vertical tracks (run r03).
+set east_edge_gap      60.0
+
+# Soft placement blockages at SRAM channel mouths: macro, side and depth in
+# um beyond its halo. Global routing overflowed at the north-west corner of
+# the record buffer in run r04.
+set channel_mouths {
+    u_record_buf west 60.0
+}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set ring_width         5.0
+set ring_spacing       2.0
+set ring_core_offset   3.0
+set rail_width         0.44
+set mesh_width         2.2
+set mesh_pitch         75.6
+set mesh_offset        13.6
+set sram_strap_width   2.5
+set sram_strap_pitch   15.0
+set sram_strap_offset  5.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains        4
+set scan_flops {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_latch       sg13g2_dllrq_1
+set tie_high           {sg13g2_tiehi L_HI}
+set sync_first_stage   {*.stage1*}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set signal_layers      Metal2-Metal5
+set place_density      0.60
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Liberty limits every net, clock nets too, to a fanout of 8.
+set cts_cluster_size   8
+set cts_max_skew       0.25
+set cts_repair_skew    0.20
+set cts_buffers        {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer    sg13g2_buf_16
+set hold_margin        0.1
+set hold_cells         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+# =============================================================================
+# Routing and finishing
+# =============================================================================
+
+set layer_adjustment   0.30
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,47 @@
+=====================
+Sora-Pissodes runs
+=====================
+
+1. Runs
+=======
+
+Each run below took the RTL of its time through the whole flow with
+``make eco`` (the routed and extracted database ``5_final``). Timing is the
+worst over the slow and fast corners with 5 % derates and the specification's
+uncertainties, on extracted wires. Area is the standard-cell area without
+fill. Overflow counts the congested gcell edges that global routing left, and
+DRC the router's markers after detailed routing.
+
+The table lists every run that decided something.
+
+=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
+Run    Stage reached   WNS (ns)  TNS    Hold (ns) Overflow    DRC  Area (um2)  Decided
+=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
+r01    routed, ECO     +0.639    0      +0.094    not kept    0    1,578,856   core sizing share, CHANNELS
+r02    routed, ECO     +0.667    0      +0.029    not checked 0    1,232,801   SRAM write port balance
+r03    routed, ECO     +0.880    0      +0.067    153         0    1,246,491   routed clock tree repair
+r04    routed, ECO     +0.858    0      +0.027    1           0    1,247,868   east macros off the edge
+r05    GDS             +0.858    0      +0.077    0           0    1,241,411   channel mouth blockage
+=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
+
+2. Records
+==========
+
+The runs are described in the following files.
+
+=========================  ====================================================
+File                       Runs
+=========================  ====================================================
+``r01_first_synthesis``    r01: first synthesis, core size, scan shift fault
+``r02_clock_skew``         r02 and r03: SRAM clock pins and tree skew
+``r04_east_congestion``    r04 and r05: global routing overflow at the east edge
+=========================  ====================================================
+
+3. Reproducing a run
+====================
+
+``make eco`` rebuilds every stage whose inputs changed, and ``make gds`` adds
+the GDS. The figures of each stage are in ``build/flow/reports/summary.txt``,
+the clock figures in ``build/flow/reports/clock_report.txt`` (``make
+clock-report``), and the tools that ran each step are listed in
+``tools/README.rst``.

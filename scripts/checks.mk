@@ -1,0 +1,117 @@
+# =============================================================================
+# checks.mk : own checks of targets outside sign-off
+# =============================================================================
+
+include $(ROOT)/tools/checks.mk
+
+CHECKS_BUILD := $(BUILD)/checks
+CASES        := $(ROOT)/tests/cases
+
+.PHONY: check-idle-power check-idle-power-bad power-runs \
+        check-hold-buffers check-hold-buffers-bad xcheck xcheck-bad
+
+# Each -bad target passes only when its check rejects the bad input
+define expect_failure
+	@rm -f $(CHECKS_BUILD)/$(2).log
+	@if $(1) > $(CHECKS_BUILD)/$(2).log 2>&1; then \
+		cat $(CHECKS_BUILD)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; \
+	fi
+	@grep -E '$(3)' $(CHECKS_BUILD)/$(2).log
+endef
+
+# =============================================================================
+# Idle power against full load
+# =============================================================================
+
+SIGNOFF_CONFIG  := signoff/sora_pissodes.toml
+POWER_WORKLOAD  := $(BUILD)/signoff_power_workload
+POWER_IDLE      := $(BUILD)/signoff_power_idle
+IDLE_POWER      := python3 $(ROOT)/scripts/idle_power.py
+
+# Both runs measure the same item of the sign-off command, once on each bench
+# run and its window. A failed run leaves a report that the script rejects.
+$(POWER_WORKLOAD)/report.json:
+	-cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_WORKLOAD)
+
+$(POWER_IDLE)/report.json:
+	-cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_IDLE) \
+		-D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
+
+power-runs:
+	rm -f $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
+	$(MAKE) --no-print-directory $(POWER_IDLE)/report.json $(POWER_WORKLOAD)/report.json
+
+check-idle-power: | $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
+	$(IDLE_POWER) $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
+
+check-idle-power-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call expect_failure,$(IDLE_POWER) $(CASES)/idle_power_workload.json $(CASES)/idle_power_busy_idle.json,idle_power_busy,FAIL)
+	$(call expect_failure,$(IDLE_POWER) $(CASES)/idle_power_workload.json $(CASES)/idle_power_no_pads_idle.json,idle_power_no_pads,FAIL)
+	$(IDLE_POWER) $(CASES)/idle_power_workload.json $(CASES)/idle_power_quiet_idle.json
+	@echo "the idle power check rejects both bad inputs and passes the good one"
+
+# =============================================================================
+# Hold buffer area
+# =============================================================================
+
+HOLD_DEF  ?= $(FLOW_BUILD)/5_final.def
+HOLD_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+             $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+HOLD_BUFFERS := python3 $(ROOT)/scripts/hold_buffers.py
+
+check-hold-buffers: | $(HOLD_DEF)
+	$(HOLD_BUFFERS) $(HOLD_DEF) $(HOLD_LEFS)
+
+check-hold-buffers-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call expect_failure,$(HOLD_BUFFERS) $(CASES)/hold_buffers_bad.def $(HOLD_LEFS),hold_buffers_bad,FAIL)
+	$(call expect_failure,$(HOLD_BUFFERS) $(CASES)/hold_buffers_unparsed.def $(HOLD_LEFS),hold_buffers_unparsed,unparsed)
+	$(call expect_failure,$(HOLD_BUFFERS) $(CHECKS_BUILD)/missing.def $(HOLD_LEFS),hold_buffers_missing,cannot read)
+	@echo "the hold buffer check rejects every bad input"
+
+# =============================================================================
+# Four-state simulation from reset
+# =============================================================================
+
+KIT_MODELS := \
+	$(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+# The RTL by default; a netlist can stand in (XCHECK_DESIGN=build/flow/5_final.v)
+XCHECK_DESIGN ?= $(RTL_FILES)
+XCHECK_BENCH  := $(ROOT)/tb/xcheck_tb.sv
+XCHECK_TIME   := 900
+
+# $(call xcheck_run,NAME,DESIGN FILES): one simulation, its file list and log
+define xcheck_run
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/$(1).log
+	printf '%s\n' $(KIT_MODELS) $(2) $(XCHECK_BENCH) > $(CHECKS_BUILD)/$(1).f
+	timeout $(XCHECK_TIME) $(XCHECK_SIMULATE) -f $(CHECKS_BUILD)/$(1).f > $(CHECKS_BUILD)/$(1).log 2>&1
+endef
+
+xcheck:
+	$(call xcheck_run,xcheck,$(XCHECK_DESIGN)) \
+		|| { tail -20 $(CHECKS_BUILD)/xcheck.log; exit 1; }
+	@grep -E '^xcheck pass' $(CHECKS_BUILD)/xcheck.log
+
+# A copy of the output pad wrapper whose pad cell input is left open
+xcheck-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(MAKE) --no-print-directory xcheck-open-pad > /dev/null 2>&1; then \
+		echo "xcheck passed a design with an open output pad"; exit 1; \
+	fi
+	@grep -m1 'unknown control output' $(CHECKS_BUILD)/xcheck_open_pad.log
+	@echo "xcheck rejects the open output pad, as it must"
+
+.PHONY: xcheck-open-pad
+xcheck-open-pad:
+	$(call xcheck_run,xcheck_open_pad,$(filter-out $(ROOT)/rtl/pad_out.sv,$(RTL_FILES)) $(CASES)/xcheck_pad_out_open.sv)
+	@grep -E '^xcheck pass' $(CHECKS_BUILD)/xcheck_open_pad.log
