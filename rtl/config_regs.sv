@@ -701,12 +701,29 @@ module config_regs
   always_ff @(posedge slip_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       slip_flags <= '0;
-      slip_alarm <= 1'b0;
     end else begin
       slip_flags <= slip_flags_next;
-      slip_alarm <= |slip_flags_next;
     end
   end
+
+  // The alarm pad is timed over two core cycles, so its level moves only on
+  // every other edge
+  logic alarm_phase;
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      alarm_phase <= 1'b0;
+      slip_alarm  <= 1'b0;
+    end else begin
+      alarm_phase <= !alarm_phase;
+      if (alarm_phase) begin
+        slip_alarm <= |slip_flags;
+      end
+    end
+  end
+
+  alarm_two_cycles: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    $changed(slip_alarm) |=> $stable(slip_alarm));
 
   clock_gate u_late_gate (
     .clk         (core_clk),

@@ -101,18 +101,30 @@ module sample_bus (
   assign period          = (mark_period < 32'd2) ? 32'd2 : mark_period;
   assign mark_count_plus = mark_count + 32'd1;
 
+  // The mark moves only in the cycle after a pop, at most once a frame, which
+  // the two-cycle timing of its pad relies on
+  logic pop_delayed;
+
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      mark_count <= '0;
-      time_mark  <= 1'b0;
+      mark_count  <= '0;
+      pop_delayed <= 1'b0;
+      time_mark   <= 1'b0;
     end else begin
       if (mark_restart) begin
         mark_count <= '0;
       end else if (fifo_pop) begin
         mark_count <= (mark_count_plus >= period) ? 32'd0 : mark_count_plus;
       end
-      time_mark <= mark_count < (period >> 1);
+      pop_delayed <= fifo_pop;
+      if (pop_delayed) begin
+        time_mark <= mark_count < (period >> 1);
+      end
     end
   end
+
+  // The time mark pad is timed over two core cycles
+  mark_two_cycles: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    $changed(time_mark) |=> $stable(time_mark));
 
 endmodule
