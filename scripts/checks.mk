@@ -28,20 +28,15 @@ POWER_WORKLOAD  := $(BUILD)/signoff_power_workload
 POWER_IDLE      := $(BUILD)/signoff_power_idle
 IDLE_POWER      := python3 $(ROOT)/scripts/idle_power.py
 
-# Both runs measure the same item of the sign-off command, once on each bench
-# run and its window. A failed run leaves a report that the script rejects.
-$(POWER_WORKLOAD)/report.json:
-	-cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_WORKLOAD)
-
-$(POWER_IDLE)/report.json:
+# Both runs measure the power item of the sign-off command on the built
+# layout, once for each bench run and its window. A failed run leaves a report
+# that the script rejects, so its status is not kept here.
+power-runs:
 	-cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_IDLE) \
 		-D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
+	-cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_WORKLOAD)
 
-power-runs:
-	rm -f $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
-	$(MAKE) --no-print-directory $(POWER_IDLE)/report.json $(POWER_WORKLOAD)/report.json
-
-check-idle-power: | $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
+check-idle-power:
 	$(IDLE_POWER) $(POWER_WORKLOAD)/report.json $(POWER_IDLE)/report.json
 
 check-idle-power-bad:
@@ -62,7 +57,9 @@ HOLD_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
              $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
 HOLD_BUFFERS := python3 $(ROOT)/scripts/hold_buffers.py
 
-check-hold-buffers: | $(HOLD_DEF)
+# The DEF is read as it stands and is no prerequisite, because make would
+# otherwise rebuild the layout behind the check after any RTL edit.
+check-hold-buffers:
 	$(HOLD_BUFFERS) $(HOLD_DEF) $(HOLD_LEFS)
 
 check-hold-buffers-bad:

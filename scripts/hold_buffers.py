@@ -51,7 +51,7 @@ def read_lef(path, masters):
         if words[0] == "MACRO" and len(words) == 2:
             name = words[1]
             masters[name] = {"class": None, "area": None}
-        elif name and words[0] == "CLASS":
+        elif name and words[0] == "CLASS" and masters[name]["class"] is None:
             masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
         elif name and words[0] == "SIZE":
             match = re.fullmatch(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", line.strip())
