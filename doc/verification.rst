@@ -100,12 +100,15 @@ Assertion          Rule
 a_tx_hold          While ``host_tx_valid`` is 1 and ``host_tx_ready`` is 0, both
                    ``host_tx_valid`` and ``host_tx_data`` keep their values at the next edge
 a_host_defined     ``host_tx_valid``, and ``host_tx_data`` while valid, are never unknown
-a_core_defined     ``slip_alarm`` and ``time_mark`` are never unknown
+a_core_defined     ``slip_alarm`` and ``time_mark`` are never unknown at a ``host_clk`` edge
 =================  ========================================================================
 
-The hold rule is not checked while ``rst_n`` is low. The unknown checks start
-three host cycles into the first reset, which is where every output must have
-been reset.
+The hold rule is not checked while ``rst_n`` is low or a link reset may cut a
+packet. Every run starts with ``rst_n`` high for four host cycles and then
+lowers it for four more, because a reset that is low from time 0 gives the
+simulator no edge for the flops behind the reset synchronisers. The unknown
+checks and the transmit monitor start four host cycles into that reset, where
+every output must have been reset.
 
 =======
 2. Runs
@@ -140,9 +143,9 @@ slip                   L1 phase step, slip record, alarm and flag clearing      
 2.2 workload
 ============
 
-The nine satellites of the workload scenario are seeded into channels 0 to 8
-with the scenario's gains, and the run lasts the scenario's run length of
-1,345,000 samples. All 135 expected records must arrive and match. The run then
+Every satellite of the workload scenario is seeded into its own channel with
+the scenario's gains, and the run lasts the scenario's run length. Every
+expected record must arrive and match. The run then
 reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
 ``FIGURE loop_latency_cycles`` and ``FIGURE sample_overruns``. The latency must
 be exactly 32 core cycles, as the loop engine's schedule states, and the
@@ -171,11 +174,12 @@ slip alarm and no ``time_mark`` edge may appear.
 With ``host_tx_ready`` low, three requests are sent back to back. Only the
 first may be answered once ready rises, the write among the dropped ones must
 have no effect, and REQUEST_DROPS must read 2. A request that begins two cycles
-after the end of an outstanding one, and so ends after its response, must be
-dropped whole, and the request after it answered. A request whose first nibble
-falls on the edge that transfers the last response nibble must also be dropped
-(interface specification, section 3.4). The run then sends requests with
-random gaps and reads responses under a toggling ready.
+after the end of an outstanding one and pauses for 80 cycles after its third
+nibble, so that it ends long after the response, must be dropped whole, and the
+request right after it answered. A request whose first nibble falls on the
+edge that transfers the last response nibble must also be dropped (interface
+specification, section 3.4). The run then sends requests with random gaps and
+reads responses under a toggling ready.
 
 2.5 reset_core
 ==============
@@ -190,8 +194,9 @@ the model's record. No other record may appear after it. While the core is
 held, core addresses must be refused with 0x4, LINK_STATUS must read 0x5 and
 ``time_mark`` and ``slip_alarm`` must be 0. After the hold is cleared the run
 polls LINK_STATUS until bit 2 clears, and the first request after that, a seed
-write, must be accepted. Every register must then hold its reset value, and a
-channel seeded again must track without raising a slip over two epochs.
+write, must be accepted (interface specification, section 9). Every register
+must then hold its reset value, and a channel seeded again must track without
+raising a slip through its first dump.
 
 2.6 reset_sample
 ================
@@ -225,18 +230,18 @@ the wire and stays low for 300 ns. During that time ``host_tx_valid``,
 taken from the third ``host_clk`` edge after ``rst_n`` rises, since the first
 two clock the reset synchroniser, and must be answered. All registers must then
 hold their reset values, no record may appear, and a channel seeded again must
-track without raising a slip.
+track without raising a slip through its first dump.
 
 2.9 record_full
 ===============
 
-The workload is run with SLIP_THRESHOLD 0 and SLIP_SPACING 1, so that every
-channel also sends a slip record at the first full history, with
-``host_tx_ready`` held low until the records overflow the buffer and then
-toggling at random. The 100 Hz and statistics records that arrive must match the
-model. The slip records must fall on dump times, one per channel and dump of
-the expected set, in time order. RECORD_DROPS must equal the number of records
-that never arrived, and must not be 0.
+The workload is run with ``host_tx_ready`` held low until the records of the
+twentieth epoch have all been written, and then toggling at random with one
+cycle in four high. Every record that arrives must match the model, and
+RECORD_DROPS must equal the number of records that never arrived. The run also
+requires that the buffer overflowed, which it cannot reach in its time. With
+six channels the buffer of 512 words holds 102 records, and they are only
+reached after about 110 epochs, or 1.1 million samples.
 
 2.10 epochs_park_reseed
 =======================
@@ -255,9 +260,11 @@ state or rates. LATE_RATES and RECORD_DROPS must be 0.
 2.11 seed_idle
 ==============
 
-The samples start with every channel parked and every lane gated, and the
-channel of the seed_idle scenario is seeded and armed at once. It must be armed,
-then tracking from its start sample, and its records must match the model.
+The seed registers of the seed_idle channel are written before the samples
+start. The arm is sent after 100 samples, while every channel is parked and
+every lane gated, so the seed reaches the lane through its staging register.
+The channel must then be armed, tracking from its start sample, and its record
+must match the model.
 
 2.12 slip
 =========
