@@ -91,7 +91,6 @@ name      = ["slip_alarm", "time_mark"]
 modes     = ["func"]
 output_ns = [0.0, 0.0]
 load_ff   = 10000
-against   = "pin"
 
 # Scan outputs carry nothing in func
 [[timing.port]]
@@ -99,24 +98,20 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.0]
 load_ff   = 10000
-against   = "pin"
 
 # Shift: every register on host_clk, the tester at the host link's budgets
 [[timing.port]]
 name     = ["scan_in*", "host_rx_valid", "host_rx_data*", "host_tx_ready"]
 modes    = ["shift"]
 input_ns = [2.0, 18.0]
-against  = "pin"
 
 [[timing.port]]
 name     = ["smp_l1_*", "smp_l2_*"]
 modes    = ["shift"]
 input_ns = [2.0, 12.0]
-against  = "pin"
 
 [[timing.port]]
 name      = ["scan_out*", "host_tx_valid", "host_tx_data*", "slip_alarm", "time_mark"]
 modes     = ["shift"]
 output_ns = [0.0, 28.0]
 load_ff   = 10000
-against   = "pin"
