@@ -72,8 +72,8 @@ The word on the pins at the third rising ``smp_clk`` edge after the sample
 FIFO's reset is released has TB 0 after ``rst_n`` or a core reset (interface
 specification, section 2.3). The testbench counts those edges itself and knows
 the TB of every word that it drives. Runs that compare records keep
-``smp_clk`` stopped while they configure and seed the chip, then start it, so
-that TB equals the stimulus sample index as the model assumes. Every seed is
+``smp_clk`` stopped while they configure the chip and write the seeds, then
+start it, so that TB equals the stimulus sample index as the model assumes. Every seed is
 computed from the bench's own code generator and compared with the seed words
 of the scenario file before it is written.
 
@@ -179,7 +179,10 @@ nibble, so that it ends long after the response, must be dropped whole, and the
 request right after it answered. A request whose first nibble falls on the
 edge that transfers the last response nibble must also be dropped (interface
 specification, section 3.4). The run then sends requests with random gaps and
-reads responses under a toggling ready.
+reads responses under a toggling ready. Last, ``test_mode`` is raised during a
+``rst_n`` pulse. With every clock taken from ``host_clk`` the link and the
+registers must still answer, and the next ``rst_n`` in functional mode must
+return CONTROL to its reset value.
 
 2.5 reset_core
 ==============
@@ -280,4 +283,32 @@ and a write of 1 to its set bits must clear it and drop ``slip_alarm``.
 3. Results
 ==========
 
-Results are filled in from the latest run of every test.
+The results below come from Verilator 5.046 on the RTL with CHANNELS = 6, the
+workload case of 540,000 samples and the slip case of 733,500 samples. Wall
+times were taken one run per core on a shared machine and vary by about 10%.
+
+=====================  ==========  ========  ======  ==========================================================
+Run                    Simulated   Wall      Result  Notes
+=====================  ==========  ========  ======  ==========================================================
+workload               14.3 ms     12.5 s    pass    30 of 30 records, loop_latency_cycles 32,
+                                                     sample_overruns 0, QUEUE_WAIT_MAX 150
+idle                   0.40 ms     0.3 s     pass
+requests               0.08 ms     0.1 s     pass
+reset_core             6.4 ms      5.2 s     pass    record of channel 4 aborted after 20 nibbles
+reset_sample           0.49 ms     0.4 s     pass
+reset_link             5.6 ms      4.7 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
+reset_por              0.74 ms     0.6 s     pass
+record_full            5.6 ms      5.1 s     fail    6 records waited, no overflow (listed in tb/pending)
+epochs_park_reseed     5.7 ms      4.9 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
+seed_idle              5.8 ms      4.6 s     pass    1 of 1 record
+slip                   19.3 ms     16.2 s    pass    16 of 16 records
+=====================  ==========  ========  ======  ==========================================================
+
+The runs take 54 to 60 s together, above the 40 s that the sign-off bench
+allows.
+Verilator simulates this design at 1.1 to 1.5 ms per second, and most of that
+time goes to evaluating the triggers of about 170 clock and reset events, most
+of them gated clocks. Any run that must see a record needs 20 epochs, about
+206,000 samples or 4.5 s, and the slip case needs 67 epochs. The same runs
+in the four-state simulator passed as well, record_full aside, with no unknown
+output after reset.

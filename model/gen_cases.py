@@ -40,8 +40,17 @@ def workload():
     sats = [sc.make_satellite(k, prn, doppler, a1c, a1p, a2p, delay, 200 + 83 * k)
             for k, (prn, doppler, a1c, a1p, a2p, delay) in enumerate(plan)]
     return sc.Scenario(name="workload", seed=1, satellites=sats, scintillation=True,
-                       slip_sample=None, run_length=1345000,
+                       slip_sample=None, run_length=540000,
                        stats_interval=4, slip_spacing=1)
+
+
+def record_full():
+    # The workload's satellites with statistics every second 100 Hz sample, run
+    # long enough that about 130 records pile up behind a stalled host
+    base = workload()
+    return sc.Scenario(name="record_full", seed=base.seed, satellites=base.satellites,
+                       scintillation=True, slip_sample=None, run_length=1500000,
+                       stats_interval=2, slip_spacing=1)
 
 
 def slip():
@@ -62,7 +71,8 @@ def seed_idle():
                        stats_interval=4, slip_spacing=1)
 
 
-SCENARIOS = {"workload": workload, "slip": slip, "seed_idle": seed_idle}
+SCENARIOS = {"workload": workload, "record_full": record_full, "slip": slip,
+             "seed_idle": seed_idle}
 
 
 # ----------------------------------------------------------------------------

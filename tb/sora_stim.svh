@@ -78,7 +78,7 @@ package sora_stim_pkg;
     return s.g1[9] ^ s.g2[tap1 - 1] ^ s.g2[tap2 - 1];
   endfunction
 
-  // One sample of the code NCO; wchip is set when a new W chip begins
+  // One sample of the code NCO, with wchip set when a new W chip begins
   function automatic code_state_t code_step(code_state_t s, logic [31:0] rate, output logic wchip);
     logic [32:0] sum;
     logic        next;

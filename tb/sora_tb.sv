@@ -20,17 +20,13 @@ module sora_tb;
   logic host_clk    = 1'b0;
   logic smp_running = 1'b0;
 
+  // A fixed half period, rounded to 1 ps, keeps the simulator's scheduling
+  // cheap. At 8.333 ns the period comes out 1 ps long.
   initial begin
     real half;
-    real next;
     void'($value$plusargs("period_ns=%f", core_period));
     half = core_period / 2.0;
-    next = half;
-    forever begin
-      #(next - $realtime);
-      core_clk = ~core_clk;
-      next = next + half;
-    end
+    forever #(half) core_clk = ~core_clk;
   end
 
   // The sample and host clock phases differ by an odd multiple of 5 ps, so
@@ -127,6 +123,7 @@ module sora_tb;
     if (finished)
       return;
     finished = 1'b1;
+    note($sformatf("%0.3f ms simulated", $realtime / 1.0e6));
     if (errors == 0)
       $display("BENCH PASS");
     else

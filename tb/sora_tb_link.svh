@@ -69,9 +69,7 @@
   longint     packet_cycle [40];
   int         packet_count      = 0;
   int         packet_length     = 0;
-  longint     packet_end_cycle  = -1;
   response_t  responses [$];
-  int         responses_total   = 0;
   int         cut_packets       = 0;
   longint     quiet_from        = -1;
   longint     quiet_to          = -1;
@@ -113,8 +111,7 @@
       packet_cycle[packet_count] = host_cycle;
       packet_count++;
       if (packet_count == packet_length) begin
-        packet_count     = 0;
-        packet_end_cycle = host_cycle;
+        packet_count = 0;
         if (packet_length == 12) begin
           response_t response;
           response.kind      = packet[0];
@@ -123,7 +120,6 @@
                                 packet[8], packet[9], packet[10], packet[11]};
           response.end_cycle = host_cycle;
           responses.push_back(response);
-          responses_total++;
         end else if (packet_length == 40) begin
           take_record(packet, packet_cycle);
         end
@@ -180,13 +176,15 @@
   endtask
 
   // Register accesses go through one server process, so that the driver code
-  // is built once and not inlined at every call. A caller on a falling edge is
-  // served in the same time step, and the next request follows the response
-  // in the next cycle.
+  // is built once and not inlined at every call. Callers wait on one event,
+  // because every distinct wait condition costs the simulator a trigger. A
+  // caller on a falling edge is served in the same time step, and the next
+  // request follows the response in the next cycle.
   logic [47:0] server_request;
   response_t   server_response;
   int          server_posted = 0;
   int          server_done   = 0;
+  event        server_finished;
 
   initial
     forever begin
@@ -194,6 +192,7 @@
       send_request(server_request[47:44], server_request[43:32], server_request[31:0]);
       wait_response(server_response);
       server_done = server_posted;
+      -> server_finished;
     end
 
   function automatic void check_echo(logic [11:0] addr);
@@ -218,7 +217,7 @@
   task automatic serve(logic [3:0] cmd, logic [11:0] addr, logic [31:0] data);
     server_request = {cmd, addr, data};
     server_posted++;
-    wait (server_done == server_posted);
+    @(server_finished);
     check_echo(addr);
   endtask
 

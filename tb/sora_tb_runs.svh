@@ -407,7 +407,6 @@
 
   task automatic run_requests();
     response_t   response;
-    logic [31:0] value;
 
     noise_scenario();
     stim_start();
@@ -588,7 +587,7 @@
     check_timebase("after the reset");
   endtask
 
-  // Channel 0 tracks satellite 0 again, and its first dumps raise no slip
+  // Channel 0 tracks satellite 0 again, and its first dump raises no slip
   task automatic reseed_after_reset();
     logic [31:0] start;
     start = 32'(timebase_now() + 1500);
@@ -771,7 +770,7 @@
     check_reg(REG_CONTROL, scenario[10], 32'h0000_0007);
     check_all_states(STATE_TRACKING);
 
-    // The burst ends; what was delivered is whole and exact
+    // Delivered records are whole and exact
     wait_samples_until(epoch_index[0] + 3000);
     after = 0;
     foreach (record_log[i])
@@ -921,8 +920,8 @@
     compare_on   = 1'b0;
     configure_globals();
 
-    // Every channel but the last two, and the one that will be parked,
-    // on one satellite from the same sample, so their epochs coincide
+    // Every channel but the last on one satellite from the same sample, so
+    // that their epochs coincide
     parked = channels - 2;
     fresh  = channels - 1;
     group  = channels - 2;
