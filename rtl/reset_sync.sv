@@ -13,8 +13,17 @@ module reset_sync (
   logic stage2;
   logic clear_n;
 
+  // Both selects are kit mux cells so that test_mode = 0 cuts rst_n off
+  // structurally; synthesis folded the plain operator into gates that a
+  // crossing search could not see through.
+
   // In test mode the soft resets must not clear these flops, which shift in a scan chain
-  assign clear_n = test_mode ? por_n : rst_in_n;
+  sg13g2_mux2_2 u_clear_select (
+    .A0 (rst_in_n),
+    .A1 (por_n),
+    .S  (test_mode),
+    .X  (clear_n)
+  );
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -27,6 +36,11 @@ module reset_sync (
   end
 
   // Test mode hands every flop straight to the reset pin
-  assign rst_out_n = test_mode ? por_n : stage2;
+  sg13g2_mux2_2 u_bypass_select (
+    .A0 (stage2),
+    .A1 (por_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -115,3 +115,52 @@ name      = ["scan_out*", "host_tx_valid", "host_tx_data*", "slip_alarm", "time_
 modes     = ["shift"]
 output_ns = [0.0, 28.0]
 load_ff   = 10000
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pps_in"]
+reason = "PPS from the board, asynchronous to every clock, into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_if.write_gray", "u_core.u_sample_if.read_gray", "u_core.u_sample_if.overrun_toggle",
+          "u_core.u_host_link.req_wr_ptr", "u_core.u_host_link.resp_wr_ptr", "u_core.u_host_link.resp_rd_ptr",
+          "u_core.u_host_link.rb_rd_gray", "u_core.u_record_writer.wr_gray"]
+reason = "Gray-coded FIFO pointers and the sample overrun toggle, each into its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clock_reset.core_hold", "u_core.u_clock_reset.sample_hold", "u_core.u_clock_reset.link_pulse",
+          "u_core.u_clock_reset.u_core_sync.stage2", "u_core.u_host_link.core_live", "u_core.u_host_link.host_live"]
+reason = "held reset requests on host_clk and each FIFO side's reset state, into the other domains' reset synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_sample_if.memory"]
+reason = "sample FIFO words, read only once the synchronised Gray write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host_link.rx_packet"]
+reason = "request FIFO entry, read on core_clk only once the synchronised write pointer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host_link.response_entry"]
+reason = "response FIFO entry, read on host_clk only once the synchronised write pointer shows it"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the scan chains' last flops drive scan_out, which carries nothing in func with scan_en held at 0"
