@@ -157,22 +157,34 @@ module config_regs
   assign request_write = request_command == 4'h1;
   assign execute_write = state == STATE_EXECUTE && granted && request_write;
 
-  clock_gate u_sequence_gate (
+  // Parent gate
+  logic register_clk;
+
+  // The enable must cover the enable of every gate below, because an edge
+  // stopped here is lost to all of them.
+  clock_gate u_register_gate (
     .clk         (core_clk),
+    .enable      (req_valid || state != STATE_IDLE || slip_set_valid || |late_rate),
+    .test_enable (clock_gate_test),
+    .gated_clk   (register_clk)
+  );
+
+  clock_gate u_sequence_gate (
+    .clk         (register_clk),
     .enable      (req_valid || state != STATE_IDLE),
     .test_enable (clock_gate_test),
     .gated_clk   (sequence_clk)
   );
 
   clock_gate u_request_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (req_pop),
     .test_enable (clock_gate_test),
     .gated_clk   (request_clk)
   );
 
   clock_gate u_decode_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (state == STATE_DECODE),
     .test_enable (clock_gate_test),
     .gated_clk   (decode_clk)
@@ -418,49 +430,49 @@ module config_regs
   assign mark_restart = mark_period_write;
 
   clock_gate u_control_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (control_write),
     .test_enable (clock_gate_test),
     .gated_clk   (control_clk)
   );
 
   clock_gate u_stats_interval_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (stats_interval_write),
     .test_enable (clock_gate_test),
     .gated_clk   (stats_interval_clk)
   );
 
   clock_gate u_mark_period_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (mark_period_write),
     .test_enable (clock_gate_test),
     .gated_clk   (mark_period_clk)
   );
 
   clock_gate u_slip_threshold_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (slip_threshold_write),
     .test_enable (clock_gate_test),
     .gated_clk   (slip_threshold_clk)
   );
 
   clock_gate u_loop_gains_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (loop_gains_write),
     .test_enable (clock_gate_test),
     .gated_clk   (loop_gains_clk)
   );
 
   clock_gate u_filter_gains_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (filter_gains_write),
     .test_enable (clock_gate_test),
     .gated_clk   (filter_gains_clk)
   );
 
   clock_gate u_slip_spacing_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (slip_spacing_write),
     .test_enable (clock_gate_test),
     .gated_clk   (slip_spacing_clk)
@@ -536,7 +548,7 @@ module config_regs
     logic [15:0] entry_bits;
 
     clock_gate u_gate (
-      .clk         (core_clk),
+      .clk         (register_clk),
       .enable      (execute_write && global_address && global_index == 5'(16 + k)),
       .test_enable (clock_gate_test),
       .gated_clk   (entry_clk)
@@ -564,7 +576,7 @@ module config_regs
   assign park_channel    = channel;
 
   clock_gate u_channel_state_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (channel_command),
     .test_enable (clock_gate_test),
     .gated_clk   (channel_clk)
@@ -588,7 +600,7 @@ module config_regs
       logic [31:0] seed_bits;
 
       clock_gate u_gate (
-        .clk         (core_clk),
+        .clk         (register_clk),
         .enable      (execute_write && seed_address && channel == 4'(c)
                       && offset == OFFSET_SEED_FIRST + 4'(k)),
         .test_enable (clock_gate_test),
@@ -679,7 +691,7 @@ module config_regs
   logic [16:0] late_sum;
 
   clock_gate u_slip_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (slip_set_valid || slip_flags_write),
     .test_enable (clock_gate_test),
     .gated_clk   (slip_clk)
@@ -726,7 +738,7 @@ module config_regs
     $changed(slip_alarm) |=> $stable(slip_alarm));
 
   clock_gate u_late_gate (
-    .clk         (core_clk),
+    .clk         (register_clk),
     .enable      (|late_rate),
     .test_enable (clock_gate_test),
     .gated_clk   (late_clk)

@@ -7,6 +7,7 @@ module host_link (
   input  logic        rst_hfifo_host_n,
   input  logic        core_clk,
   input  logic        rst_hfifo_core_n,
+  input  logic        clock_gate_test,
   input  logic        rx_valid,
   input  logic [3:0]  rx_data,
   input  logic        tx_ready,
@@ -54,18 +55,26 @@ module host_link (
   logic        outstanding;
   logic        response_done;
   logic [15:0] request_drops;
+  logic        receive_clk;
 
   assign rx_first     = rx_count == 4'd0;
   assign rx_last      = rx_count == 4'd11;
   assign rx_take      = rx_valid && (rx_first ? !outstanding : !rx_discard);
   assign request_done = rx_take && rx_last;
 
+  clock_gate u_receive_gate (
+    .clk         (host_clk),
+    .enable      (rx_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (receive_clk)
+  );
+
   // Nibble count and drop decision
-  always_ff @(posedge host_clk or negedge rst_link_n) begin
+  always_ff @(posedge receive_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       rx_count   <= 4'd0;
       rx_discard <= 1'b0;
-    end else if (rx_valid) begin
+    end else begin
       rx_count <= rx_last ? 4'd0 : rx_count + 4'd1;
       if (rx_first) begin
         rx_discard <= outstanding;
@@ -75,7 +84,7 @@ module host_link (
 
   // rx_packet is also the single entry of the request FIFO. It holds still
   // until the response has left, because no request is taken meanwhile.
-  always_ff @(posedge host_clk or negedge rst_link_n) begin
+  always_ff @(posedge receive_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       rx_packet <= 48'd0;
     end else if (rx_take) begin
@@ -83,10 +92,10 @@ module host_link (
     end
   end
 
-  always_ff @(posedge host_clk or negedge rst_link_n) begin
+  always_ff @(posedge receive_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       request_drops <= 16'd0;
-    end else if (rx_valid && rx_first && outstanding && request_drops != 16'hFFFF) begin
+    end else if (rx_first && outstanding && request_drops != 16'hFFFF) begin
       request_drops <= request_drops + 16'd1;
     end
   end
@@ -226,6 +235,7 @@ module host_link (
   logic        resp_rd_ptr_core;
   logic        response_waiting;
   logic        core_response_load;
+  logic        response_clk;
 
   // Reset state of each side, seen from the other
   always_ff @(posedge host_clk or negedge rst_hfifo_host_n) begin
@@ -259,11 +269,18 @@ module host_link (
   );
 
   // Core side
-  always_ff @(posedge core_clk or negedge rst_hfifo_core_n) begin
+  clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (resp_push),
+    .test_enable (clock_gate_test),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_hfifo_core_n) begin
     if (!rst_hfifo_core_n) begin
       response_entry <= 48'd0;
       resp_wr_ptr    <= 1'b0;
-    end else if (resp_push) begin
+    end else begin
       response_entry <= resp_data;
       resp_wr_ptr    <= ~resp_wr_ptr;
     end
@@ -308,6 +325,7 @@ module host_link (
   logic [31:0] rb_word;
   logic        rb_word_full;
   logic        rb_word_taken;
+  logic        capture_clk;
 
   sync_2ff #(
     .WIDTH (10)
@@ -341,11 +359,18 @@ module host_link (
 
   // The pointer moves, and its Gray copy follows a cycle later, only once the
   // word sits in rb_word, so port A cannot overwrite a word being read.
-  always_ff @(posedge host_clk or negedge rst_hfifo_host_n) begin
+  clock_gate u_capture_gate (
+    .clk         (host_clk),
+    .enable      (rb_capture),
+    .test_enable (clock_gate_test),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_hfifo_host_n) begin
     if (!rst_hfifo_host_n) begin
       rb_word   <= 32'd0;
       rb_rd_ptr <= 10'd0;
-    end else if (rb_capture) begin
+    end else begin
       rb_word   <= rb_read_data;
       rb_rd_ptr <= rb_rd_ptr + 10'd1;
     end
@@ -386,6 +411,7 @@ module host_link (
   logic [31:0] link_register;
   logic [31:0] local_word;
   logic [47:0] response_packet;
+  logic        transmit_clk;
 
   assign tx_move        = tx_valid && tx_ready;
   assign tx_end         = tx_move && tx_left == 6'd0;
@@ -425,7 +451,14 @@ module host_link (
   assign response_packet = local_pending ? {local_type, request_address, local_word} : response_entry;
 
   // Nibble output
-  always_ff @(posedge host_clk or negedge rst_link_n) begin
+  clock_gate u_transmit_gate (
+    .clk         (host_clk),
+    .enable      (response_load || record_load || tx_move),
+    .test_enable (clock_gate_test),
+    .gated_clk   (transmit_clk)
+  );
+
+  always_ff @(posedge transmit_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       tx_valid  <= 1'b0;
       tx_data   <= 4'h0;

@@ -4,6 +4,7 @@
 module sample_bus (
   input  logic        core_clk,
   input  logic        rst_core_n,
+  input  logic        clock_gate_test,
   input  logic        fifo_empty,
   input  logic [7:0]  fifo_word,
   output logic        fifo_pop,
@@ -28,6 +29,7 @@ module sample_bus (
   logic        frame_end;
   logic        started;
   logic [31:0] next_time;
+  logic        count_clk;
 
   assign frame_end = frame_phase == 2'd2;
   assign fifo_pop  = frame_end && !fifo_empty;
@@ -36,14 +38,26 @@ module sample_bus (
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_phase <= '0;
-      started     <= 1'b0;
-      timebase    <= '0;
     end else begin
       frame_phase <= frame_end ? 2'd0 : frame_phase + 2'd1;
-      if (fifo_pop) begin
-        started  <= 1'b1;
-        timebase <= next_time;
-      end
+    end
+  end
+
+  // Timebase and mark counter move on a pop or a mark restart
+  clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (fifo_pop || mark_restart),
+    .test_enable (clock_gate_test),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      started  <= 1'b0;
+      timebase <= '0;
+    end else if (fifo_pop) begin
+      started  <= 1'b1;
+      timebase <= next_time;
     end
   end
 
@@ -51,15 +65,28 @@ module sample_bus (
   // Bus registers
   // ==========================================================================
   // Word and time load only while a channel is active, so the broadcast to
-  // the lanes stays quiet when every channel is parked.
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // the lanes stays quiet when every channel is parked. The gate also opens
+  // at the end of a valid frame, to clear bus_valid.
+  logic bus_load;
+  logic bus_clk;
+
+  assign bus_load = fifo_pop && any_active;
+
+  clock_gate u_bus_gate (
+    .clk         (core_clk),
+    .enable      (bus_load || (frame_end && bus_valid)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bus_valid <= 1'b0;
       bus_word  <= '0;
       bus_time  <= '0;
-    end else if (frame_end) begin
-      bus_valid <= fifo_pop && any_active;
-      if (fifo_pop && any_active) begin
+    end else begin
+      bus_valid <= bus_load;
+      if (bus_load) begin
         bus_word <= fifo_word;
         bus_time <= next_time;
       end
@@ -71,6 +98,8 @@ module sample_bus (
   // ==========================================================================
   logic pps_level;
   logic pps_previous;
+  logic pps_edge;
+  logic pps_clk;
 
   sync_2ff u_pps_sync (
     .clk   (core_clk),
@@ -79,15 +108,28 @@ module sample_bus (
     .q     (pps_level)
   );
 
+  assign pps_edge = pps_level && !pps_previous;
+
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pps_previous <= 1'b0;
-      pps_time     <= '0;
     end else begin
       pps_previous <= pps_level;
-      if (pps_level && !pps_previous) begin
-        pps_time <= timebase;
-      end
+    end
+  end
+
+  clock_gate u_pps_gate (
+    .clk         (core_clk),
+    .enable      (pps_edge),
+    .test_enable (clock_gate_test),
+    .gated_clk   (pps_clk)
+  );
+
+  always_ff @(posedge pps_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pps_time <= '0;
+    end else begin
+      pps_time <= timebase;
     end
   end
 
@@ -105,17 +147,21 @@ module sample_bus (
   // the two-cycle timing of its pad relies on
   logic pop_delayed;
 
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mark_count <= '0;
+    end else if (mark_restart) begin
+      mark_count <= '0;
+    end else begin
+      mark_count <= (mark_count_plus >= period) ? 32'd0 : mark_count_plus;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      mark_count  <= '0;
       pop_delayed <= 1'b0;
       time_mark   <= 1'b0;
     end else begin
-      if (mark_restart) begin
-        mark_count <= '0;
-      end else if (fifo_pop) begin
-        mark_count <= (mark_count_plus >= period) ? 32'd0 : mark_count_plus;
-      end
       pop_delayed <= fifo_pop;
       if (pop_delayed) begin
         time_mark <= mark_count < (period >> 1);

@@ -97,6 +97,7 @@ module sora_core
     .rst_sfifo_smp_n  (rst_sfifo_smp_n),
     .rst_sfifo_core_n (rst_sfifo_core_n),
     .rst_core_n       (rst_core_n),
+    .clock_gate_test  (clock_gate_test),
     .sample_pins      ({smp_l2_q, smp_l2_i, smp_l1_q, smp_l1_i}),
     .fifo_pop         (fifo_pop),
     .fifo_word        (fifo_word),
@@ -115,22 +116,23 @@ module sora_core
   logic        mark_restart;
 
   sample_bus u_sample_bus (
-    .core_clk     (core_clk_root),
-    .rst_core_n   (rst_core_n),
-    .fifo_empty   (fifo_empty),
-    .fifo_word    (fifo_word),
-    .fifo_pop     (fifo_pop),
-    .any_active   (any_active),
-    .bus_valid    (bus_valid),
-    .bus_word     (bus_word),
-    .bus_time     (bus_time),
-    .frame_phase  (frame_phase),
-    .timebase     (timebase),
-    .pps_in       (pps_in),
-    .pps_time     (pps_time),
-    .mark_period  (mark_period),
-    .mark_restart (mark_restart),
-    .time_mark    (time_mark)
+    .core_clk        (core_clk_root),
+    .rst_core_n      (rst_core_n),
+    .clock_gate_test (clock_gate_test),
+    .fifo_empty      (fifo_empty),
+    .fifo_word       (fifo_word),
+    .fifo_pop        (fifo_pop),
+    .any_active      (any_active),
+    .bus_valid       (bus_valid),
+    .bus_word        (bus_word),
+    .bus_time        (bus_time),
+    .frame_phase     (frame_phase),
+    .timebase        (timebase),
+    .pps_in          (pps_in),
+    .pps_time        (pps_time),
+    .mark_period     (mark_period),
+    .mark_restart    (mark_restart),
+    .time_mark       (time_mark)
   );
 
   // ==========================================================================
@@ -530,6 +532,7 @@ module sora_core
     .rst_hfifo_host_n   (rst_hfifo_host_n),
     .core_clk           (core_clk_root),
     .rst_hfifo_core_n   (rst_hfifo_core_n),
+    .clock_gate_test    (clock_gate_test),
     .rx_valid           (host_rx_valid),
     .rx_data            (host_rx_data),
     .tx_ready           (host_tx_ready),
