@@ -69,7 +69,6 @@
       "+test=reset_sample",
       "+test=reset_link",
       "+test=reset_por",
-      "+test=record_full",
       "+test=epochs_park_reseed",
       "+test=seed_idle",
       "+test=slip"

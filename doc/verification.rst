@@ -238,13 +238,30 @@ track without raising a slip through its first dump.
 2.9 record_full
 ===============
 
-The workload is run with ``host_tx_ready`` held low until the records of the
-twentieth epoch have all been written, and then toggling at random with one
-cycle in four high. Every record that arrives must match the model, and
-RECORD_DROPS must equal the number of records that never arrived. The run also
-requires that the buffer overflowed, which it cannot reach in its time. With
-six channels the buffer of 512 words holds 102 records, and they are only
-reached after about 110 epochs, or 1.1 million samples.
+The record_full case tracks the six satellites of the workload with a
+statistics record after every second 100 Hz sample, so that the model lists
+114 records in 1,500,000 samples. ``host_tx_ready`` is held low from the start
+of the samples. The buffer of 512 words holds 102 records, so six of the
+twelve records made between TB 1,341,882 and 1,341,889 find it full. Once
+they have been written, ``host_tx_ready`` toggles at random and RECORD_DROPS
+is read behind the record waiting on the pins. It must be at least 1 and must
+not exceed the number of records made beyond the 102 that fit.
+
+After two records have been sent, ready is held low again until the six
+records of TB 1,445,103 to 1,445,111 are due. They therefore meet a buffer
+with about two records of space while port B is reading, which is the case in
+which a read pointer that moved too early would let port A overwrite the word
+being read. From then on ready alternates in runs of 1 to 12 cycles until the
+buffer has drained and the link has been quiet for 64 cycles, at about TB
+1,460,000.
+
+Every delivered record must be a whole packet of 40 nibbles with status 0 and
+must match the model's record of the same channel, type and time. The records
+of one channel and type must arrive in sequence order, with gaps only for lost
+records, and none may arrive twice. Every record made before the buffer filled
+must arrive. At the end RECORD_DROPS must equal the number of expected records
+that never arrived, and its rise at each of the two batches must equal the
+number of records missing from that batch.
 
 2.10 epochs_park_reseed
 =======================
@@ -284,8 +301,9 @@ and a write of 1 to its set bits must clear it and drop ``slip_alarm``.
 ==========
 
 The results below come from Verilator 5.046 on the RTL with CHANNELS = 6, the
-workload case of 540,000 samples and the slip case of 733,500 samples. Wall
-times were taken one run per core on a shared machine and vary by about 10%.
+workload case of 540,000 samples, the slip case of 733,500 samples and the
+record_full case of 1,500,000 samples. Wall times were taken one run per core
+on a shared machine and vary by about 10%.
 
 =====================  ==========  ========  ======  ==========================================================
 Run                    Simulated   Wall      Result  Notes
@@ -298,17 +316,18 @@ reset_core             6.4 ms      5.2 s     pass    record of channel 4 aborted
 reset_sample           0.49 ms     0.4 s     pass
 reset_link             5.6 ms      4.7 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
 reset_por              0.74 ms     0.6 s     pass
-record_full            5.6 ms      5.1 s     fail    6 records waited, no overflow (listed in tb/pending)
+record_full            38.2 ms     36.3 s    pass    106 of 114 records, RECORD_DROPS 6 after the overflow
+                                                     and 8 at the end (2 of the 6 late records lost)
 epochs_park_reseed     5.7 ms      4.9 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
 seed_idle              5.8 ms      4.6 s     pass    1 of 1 record
 slip                   19.3 ms     16.2 s    pass    16 of 16 records
 =====================  ==========  ========  ======  ==========================================================
 
-The runs take 54 to 60 s together, above the 40 s that the sign-off bench
-allows.
+The ten runs other than record_full take 54 to 60 s together, above the 40 s
+that the sign-off bench allows, and record_full alone takes 36 to 39 s.
 Verilator simulates this design at 1.1 to 1.5 ms per second, and most of that
 time goes to evaluating the triggers of about 170 clock and reset events, most
 of them gated clocks. Any run that must see a record needs 20 epochs, about
-206,000 samples or 4.5 s, and the slip case needs 67 epochs. The same runs
-in the four-state simulator passed as well, record_full aside, with no unknown
-output after reset.
+206,000 samples or 4.5 s, the slip case needs 67 epochs and record_full
+needs the 140 epochs of its late records. The same runs in the four-state
+simulator passed as well, with no unknown output after reset.

@@ -164,3 +164,15 @@ from   = ["u_core.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "the scan chains' last flops drive scan_out, which carries nothing in func with scan_en held at 0"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The full-buffer run needs about 110 epochs of records, so it alone takes as
+# long as the other ten runs together; it counts for coverage and mutants but
+# is kept out of the gate-level repeats.
+[[extra_bench]]
+top      = "sora_tb"
+files    = ["tb/sora_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=record_full"]

@@ -75,15 +75,24 @@
   longint     quiet_to          = -1;
 
   int         ready_mode        = 0;
+  int         ready_left        = 0;
 
   // Ready patterns: 0 high, 1 low, 2 and 4 random with one half and one
-  // quarter of the cycles high, 3 driven by the run
+  // quarter of the cycles high, 3 driven by the run, 5 high and low runs
+  // of 1 to 12 cycles each
   always @(negedge host_clk)
     case (ready_mode)
       0:       host_tx_ready = 1'b1;
       1:       host_tx_ready = 1'b0;
       2:       host_tx_ready = bench_random() >= 32'h8000_0000;
       4:       host_tx_ready = bench_random() >= 32'hC000_0000;
+      5: begin
+        if (ready_left <= 0) begin
+          host_tx_ready = ~host_tx_ready;
+          ready_left    = 1 + int'(bench_random() % 12);
+        end
+        ready_left--;
+      end
       default: ;
     endcase
 

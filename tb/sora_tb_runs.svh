@@ -845,54 +845,141 @@
   // record_full: buffer overflow with host_tx_ready low, then toggling
   // ==========================================================================
 
-  // TB of a channel's 100 Hz record of the given sequence number
-  function automatic longint hz_time(int channel, int seq);
+  localparam int BUFFER_RECORDS = 512 / 5;
+
+  task automatic wait_tb(longint target);
+    wait_samples_until(tb_base + target);
+  endtask
+
+  // Expected records with times in [first, last] that never arrived
+  function automatic int missing_between(longint first, longint last);
+    int missing;
+    missing = 0;
     for (int r = 0; r < expect_total; r++)
-      if (int'(expect_channel(r)) == channel && expect_kind(r) == 4'h8 && expect_sequence(r) == seq)
-        return longint'(expect_time(r));
-    return -1;
+      if (!expect_seen[r] && longint'(expect_time(r)) >= first && longint'(expect_time(r)) <= last)
+        missing++;
+    return missing;
   endfunction
 
   task automatic run_record_full();
     logic [31:0] value;
-    longint      burst;
-    longint      limit;
+    longint      times [$];
+    longint      full_time;
+    longint      held_first;
+    longint      held_last;
+    longint      late_first;
+    longint      late_last;
+    int          held_made;
+    int          held_drops;
+    int          early_missing;
+    int          held_missing;
+    int          late_made;
+    int          late_missing;
     int          missing;
+    int          quiet;
 
-    start_scenario("workload", 1'b1);
+    start_scenario("record_full", 1'b1);
     lossy = 1'b1;
 
-    // The first burst of records waits behind host_tx_ready
-    burst = hz_time(0, 0);
-    if (burst < 0) begin
-      fail("the workload lists no 100 Hz record of channel 0");
+    // Overflow batch and late batch
+    for (int r = 0; r < expect_total; r++)
+      times.push_back(longint'(expect_time(r)));
+    times.sort();
+    if (times.size() <= BUFFER_RECORDS) begin
+      fail($sformatf("the case lists %0d records and %0d fit in the buffer", times.size(), BUFFER_RECORDS));
       return;
     end
-    limit = burst + 4000;
-    compare_limit = 32'(limit);
-    set_watchdog(limit + 60000);
-    ready_mode  = 1;
-    smp_running = 1'b1;
+    full_time  = times[BUFFER_RECORDS];
+    held_first = full_time;
+    held_last  = full_time;
+    late_first = -1;
+    late_last  = -1;
+    held_made  = 0;
+    late_made  = 0;
+    foreach (times[i])
+      if (times[i] <= full_time + 1000) begin
+        held_made++;
+        if (times[i] >= full_time - 1000 && times[i] < held_first)
+          held_first = times[i];
+        if (times[i] > held_last)
+          held_last = times[i];
+      end else if (late_first < 0 || times[i] <= late_first + 1000) begin
+        if (late_first < 0)
+          late_first = times[i];
+        late_last = times[i];
+        late_made++;
+      end
+    if (late_first < 0) begin
+      fail("the case lists no record after the one that overflows the buffer");
+      return;
+    end
+    note($sformatf("record buffer: %0d records by TB %0d, record %0d at TB %0d overflows, %0d more from TB %0d",
+                   held_made, held_last, BUFFER_RECORDS + 1, full_time, late_made, late_first));
+    set_watchdog(late_last + 40000);
 
-    wait_samples_until(burst + 1500);
+    // Link held until the overflow batch is written
+    ready_mode    = 1;
+    host_tx_ready = 1'b0;
+    smp_running   = 1'b1;
+    wait_tb(held_last + 2000);
     if (records_total != 0)
       fail($sformatf("%0d records moved while host_tx_ready was low", records_total));
-    ready_mode = 4;
-    wait_samples_until(limit);
-    ready_mode = 0;
-    idle_host(20);
-    read_reg(REG_RECORD_DROPS, value);
+    if (host_tx_valid !== 1'b1)
+      fail("no record offered with the buffer full");
 
-    // Drops account for every record that did not arrive
-    missing = missing_records(1'b0);
-    note($sformatf("record buffer: %0d records delivered, %0d lost, RECORD_DROPS %0d",
-                   records_total, missing, value[15:0]));
+    // First drops, answered behind the record on the pins
+    ready_mode = 2;
+    read_reg(REG_RECORD_DROPS, value);
+    held_drops = int'(value[15:0]);
+    note($sformatf("RECORD_DROPS %0d after %0d records behind host_tx_ready low", held_drops, held_made));
+    if (held_drops == 0)
+      fail($sformatf("the record buffer never overflowed: %0d records made, %0d fit", held_made, BUFFER_RECORDS));
+    else if (held_drops > held_made - BUFFER_RECORDS)
+      fail($sformatf("RECORD_DROPS %0d after %0d records, but %0d fit", held_drops, held_made, BUFFER_RECORDS));
+
+    // Two records out, then stalled again so that the late batch meets a
+    // nearly full buffer while port B is reading
+    while (records_total < 2)
+      @(negedge host_clk);
+    ready_mode    = 1;
+    host_tx_ready = 1'b0;
+    wait_tb(late_first - 20);
+    ready_mode = 5;
+
+    // Drain to a quiet link
+    wait_tb(late_last + 2000);
+    quiet = 0;
+    while (quiet < 64) begin
+      @(negedge host_clk);
+      quiet = (host_tx_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    read_reg(REG_RECORD_DROPS, value);
+    compare_limit = 32'(timebase_now());
+
+    // Drops account for every record lost, batch by batch
+    missing       = missing_records(1'b0);
+    early_missing = missing_between(0, held_first - 1);
+    held_missing  = missing_between(held_first, held_last);
+    late_missing  = missing_between(late_first, late_last);
+    note($sformatf("records: %0d delivered, %0d missing (%0d of the overflow batch, %0d of the late batch), RECORD_DROPS %0d",
+                   records_total, missing, held_missing, late_missing, value[15:0]));
+    if (early_missing != 0)
+      fail($sformatf("%0d records made before the buffer filled never arrived", early_missing));
     if (int'(value[15:0]) != missing)
       fail($sformatf("RECORD_DROPS %0d, but %0d records are missing", value[15:0], missing));
+    if (held_missing != held_drops)
+      fail($sformatf("%0d records of the overflow batch missing, RECORD_DROPS rose by %0d", held_missing, held_drops));
+    if (late_missing != int'(value[15:0]) - held_drops)
+      fail($sformatf("%0d records of the late batch missing, RECORD_DROPS rose by %0d",
+                     late_missing, int'(value[15:0]) - held_drops));
+    if (late_missing == late_made)
+      fail("no record of the late batch arrived");
     if (record_mismatches != 0)
       fail($sformatf("%0d records differed from the model", record_mismatches));
+    if (packet_count != 0 || cut_packets != 0)
+      fail($sformatf("packet left open after %0d nibbles, %0d packets cut", packet_count, cut_packets));
     if (value[15:0] == 16'd0)
-      fail($sformatf("the record buffer never overflowed: %0d records waited, 102 fit", records_total));
+      fail("the record buffer never overflowed");
   endtask
 
   // ==========================================================================
