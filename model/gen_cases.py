@@ -54,11 +54,15 @@ def record_full():
 
 
 def slip():
+    # Four channels in both lanes, so a fault tied to one channel number or
+    # lane shows in the slip records
     sats = [sc.make_satellite(0, 5, -2300, 64, 45, 20, 1, 300),
-            sc.make_satellite(1, 19, 3300, 60, 42, 19, -2, 450)]
+            sc.make_satellite(2, 19, 3300, 60, 42, 19, -2, 450),
+            sc.make_satellite(4, 9, 800, 62, 44, 20, 0, 380),
+            sc.make_satellite(5, 27, -900, 58, 41, 19, 2, 520)]
     # With SLIP_SPACING 2 the history is full after dump 65. The step comes
-    # right after dump 67 of both channels (691,588 and 691,590), so entry 33
-    # is tested clean and the slip record falls on dump 71 (732,879).
+    # right after dump 67 of the channels (691,588 to 691,590), so entry 33
+    # is tested clean and the slip records fall on dump 71 (732,876 to 732,879).
     return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
                        slip_sample=691590, run_length=733500,
                        stats_interval=4, slip_spacing=2, slip_threshold=14000)
