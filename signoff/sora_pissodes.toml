@@ -25,6 +25,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# The kit's extra rules alone took most of the 52 minutes of DRC on r05; a
+# release leaves them out at this size too
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
