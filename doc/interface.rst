@@ -639,7 +639,7 @@ t     Control and memory                          Datapath
 A stale dump ends its job at t = 4 with no state write, no rate write and no
 100 Hz sample, and the next pop can follow at t = 5. A fresh channel uses zero
 in place of every word that it reads. The slip test starts at t = 4 and finishes
-by t = 29 (plan, section 1.5). A slip record that waits for the record writer
+by t = 30 (plan, section 1.5). A slip record that waits for the record writer
 keeps the slip test busy, and the engine then takes no new dump. LOOP_GAINS is
 read between t = 4 and t = 9, the seed rates between t = 27 and t = 29,
 SLIP_SPACING at t = 8, and SLIP_THRESHOLD and CONTROL[2] at t = 26.
@@ -649,17 +649,21 @@ SLIP_SPACING at t = 8, and SLIP_THRESHOLD and CONTROL[2] at t = 26.
 
 The slip test runs for every dump that the loop engine accepts, under the same
 generation rule and with its own fresh flag. Its state per channel is prev1,
-prev2, gf, gsum [32 each], nsum (0..15), S0 [40], S1 [48], count (0..32) and
-wp (0..31), and a history x[0..31] of 32-bit entries. R(x) = (x x 84104) >>> 16
+prev2, gf, gsum [32 each], nsum (0..15), S0 [40], S1 [48], count (0..32),
+wp (0..31) and the level L [32], and a history x[0..31] of 32-bit entries. R(x) = (x x 84104) >>> 16
 is the ratio 77/60. The L2 discriminator phase is
 
-    e2p = ((l2i >= 0 ? l2q : -l2q) x 8192) / (abs(l2i) + abs(l2q))
+    e2p = ((l2i >= 0 ? l2q : -l2q) x 10430) / (abs(l2i) + abs(l2q))
 
-truncated toward zero [16], and 0 when the divisor is 0. A dump is handled as
+truncated toward zero [16], and 0 when the divisor is 0. The factor 10430 is
+about 65536 / 2 pi, so e2p counts 2^-16 cycle like the NCO phases. It is close
+to the true L2 phase error only for small errors. It reads 8% low at 5 degrees,
+14% low at 10 degrees and 30% low at 30 degrees. The result lies within plus or
+minus 10430. A dump is handled as
 follows.
 
 If the slip fresh flag is set, prev1 = ph1, prev2 = ph2, and gf, gsum, nsum,
-S0, S1, count and wp are set to 0. The flag clears and no entry is made.
+S0, S1, count, wp and L are set to 0. The flag clears and no entry is made.
 Otherwise:
 
 1. d1 = ph1 - prev1 and d2 = ph2 - prev2 (signed, wrapping), then prev1 = ph1
@@ -667,8 +671,8 @@ Otherwise:
 2. gf += d1 - R(d2), and gsum += gf - R(e2p), and nsum += 1. The L2 phase is
    its NCO phase plus its discriminator error. Without the error term an L1
    slip would cancel, because the aiding moves the L2 NCO by 60/77 of it.
-3. When nsum reaches SLIP_SPACING (0 acts as 1), x = gsum, gsum = 0 and
-   nsum = 0, and the entry x is tested:
+3. When nsum reaches SLIP_SPACING (0 acts as 1), x = gsum - L [32],
+   gsum = 0 and nsum = 0, and the entry x is tested:
 
    * xold = x[wp] if count = 32, else 0.
    * pred = ((S1 x 396) >>> 16) - (S0 >>> 4), r = x - pred [32]. pred is the
@@ -676,9 +680,9 @@ Otherwise:
      entry ahead.
    * If count = 32 and abs(r) > SLIP_THRESHOLD, a slip is found. SLIP_FLAGS[c]
      is set, and a slip record {x, r, time of D} is made if CONTROL[2] is set.
-     The fit then restarts with S0 = S1 = 0, count = 0, wp = 0 and xold = 0
-     before the update below, so one slip gives one record and the fit learns
-     the new level over the next 32 entries.
+     Then L = L + r and x = x - r [32 each], which makes x equal to pred. The
+     step is taken out of every later entry, so one slip gives one record and
+     the fit tests the next entry as usual.
    * S1 = S1 - (S0 - xold) + 31 x, using the old S0, then S0 = S0 - xold + x,
      x[wp] = x, wp = (wp + 1) mod 32 and count = min(32, count + 1).
 

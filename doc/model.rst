@@ -121,8 +121,9 @@ L2 loop pulls its NCO back over dumps 71 to 74.
 With SLIP_SPACING 2 the history is full after dump 65. Entry 33 (dumps 66 and
 67) is tested clean, so the subtraction of the oldest entry is exercised before
 the slip. Entry 35 (dumps 70 and 71) raises the slip record of each channel, at
-TB 732,876 on channel 1 and 732,879 on channel 0. The fit then restarts, so no
-further slip can be found within the next 32 entries. The run ends 621 samples
+TB 732,876 on channel 1 and 732,879 on channel 0. The slip is then taken into
+the level L, so the later entries are tested against the unstepped fit and raise
+no further record. The run ends 621 samples
 after the later record, which leaves about 16 us for both records to leave the
 chip.
 

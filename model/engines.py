@@ -157,7 +157,7 @@ class SlipTest:
     @staticmethod
     def l2_error(d):
         den = abs(d.l2i) + abs(d.l2q)
-        num = (d.l2q if d.l2i >= 0 else -d.l2q) * 8192
+        num = (d.l2q if d.l2i >= 0 else -d.l2q) * 10430
         return 0 if den == 0 else divide_toward_zero(num, den)
 
     def __call__(self, d):
@@ -171,6 +171,7 @@ class SlipTest:
             self.s1 = 0
             self.count = 0
             self.wp = 0
+            self.level = 0
             self.fresh = False
             return
 
@@ -185,7 +186,7 @@ class SlipTest:
         if self.nsum != self.spacing:
             return
 
-        x = self.gsum
+        x = wrap_signed(self.gsum - self.level, 32)
         self.gsum = 0
         self.nsum = 0
         x_old = self.history[self.wp] if self.count == 32 else 0
@@ -198,12 +199,9 @@ class SlipTest:
                 self.records.append(Record(d.channel, TYPE_SLIP, d.gen, d.time,
                                            (0, x, residual, 0)))
 
-            # Restart the fit
-            self.s0 = 0
-            self.s1 = 0
-            self.count = 0
-            self.wp = 0
-            x_old = 0
+            # Take the step into the level, so x becomes the prediction
+            self.level = wrap_signed(self.level + residual, 32)
+            x = wrap_signed(x - residual, 32)
 
         self.s1 = wrap_signed(self.s1 - (self.s0 - x_old) + 31 * x, 48)
         self.s0 = wrap_signed(self.s0 - x_old + x, 40)

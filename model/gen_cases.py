@@ -65,7 +65,7 @@ def slip():
     # is tested clean and the slip records fall on dump 71 (732,876 to 732,879).
     return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
                        slip_sample=691590, run_length=733500,
-                       stats_interval=4, slip_spacing=2, slip_threshold=14000)
+                       stats_interval=4, slip_spacing=2, slip_threshold=12000)
 
 
 def seed_idle():

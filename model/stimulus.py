@@ -116,9 +116,14 @@ def generate(scenario, length=None):
         offset1 = np.zeros(length, dtype=np.int64)
     offset2 = ratio_77_60(offset1)
 
+    # slip_sample is one sample or a list of them, each adding a step
     slip = np.zeros(length, dtype=np.int64)
-    if scenario.slip_sample is not None and scenario.slip_sample < length:
-        slip[scenario.slip_sample + 1:] = SLIP_STEP
+    steps = scenario.slip_sample
+    if not isinstance(steps, (list, tuple)):
+        steps = [steps]
+    for step in steps:
+        if step is not None and step < length:
+            slip[step + 1:] += SLIP_STEP
 
     progress = [code_progress(sat.rc, length) for sat in scenario.satellites]
     tables = []

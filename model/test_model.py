@@ -322,6 +322,44 @@ def sweep_slip_seeds(seeds, clean_length):
     return ok
 
 
+class RestartSlipTest(engines.SlipTest):
+    """Earlier form, which restarts the fit after a slip instead of re-levelling."""
+
+    def __call__(self, d):
+        entries = len(self.residuals)
+        super().__call__(d)
+        if len(self.residuals) == entries:
+            return
+        _, residual, full = self.residuals[-1]
+        if full and abs(residual) > self.threshold:
+            x = engines.wrap_signed(self.records[-1].words[1], 32)
+            self.level = 0
+            self.s0 = x
+            self.s1 = 31 * x
+            self.history[0] = x
+            self.wp = 1
+            self.count = 1
+
+
+def check_two_slips(scenario, second, length):
+    """Two L1 steps some 20 entries apart are flagged once each."""
+    two = replace(scenario, slip_sample=[scenario.slip_sample, second], run_length=length)
+    samples = stimulus.generate(two)
+    ok = True
+    for result, restart in zip(sc.run(two, samples),
+                               sc.run(two, samples, slip_test=RestartSlipTest)):
+        times = [r.time for r in result.slip.records]
+        first = [t for t in times if scenario.slip_sample < t <= second]
+        late = [t for t in times if t > second]
+        missed = [t for t in (r.time for r in restart.slip.records) if t > second]
+        good = len(times) == 2 and len(first) == 1 and len(late) == 1
+        ok &= good
+        print(f"two slips channel {result.satellite.channel}: steps after {scenario.slip_sample} "
+              f"and {second}, records at {times}, restarted fit flags {missed} after the second, "
+              f"{'PASS' if good else 'FAIL'}")
+    return ok
+
+
 def main():
     ok = True
     ok &= check_stimulus(gen_cases.workload(), 20000)
@@ -342,6 +380,7 @@ def main():
     ok &= check_slips(gen_cases.workload())
     ok &= check_slips(gen_cases.slip())
     ok &= check_slip_form(gen_cases.slip(), 780000)
+    ok &= check_two_slips(gen_cases.slip(), 691590 + 40 * 10322, 1160000)
     ok &= sweep_slip_seeds(range(2, 8), 1600000)
     print("ALL PASS" if ok else "SOME FAILED")
     return 0 if ok else 1

@@ -44,6 +44,7 @@ module slip_test
   localparam logic [4:0] WORD_S0    = 5'd4;
   localparam logic [4:0] WORD_S1    = 5'd5;
   localparam logic [4:0] WORD_META  = 5'd6;
+  localparam logic [4:0] WORD_LEVEL = 5'd7;
 
   logic gated_clk;
   logic gate_enable;
@@ -76,13 +77,19 @@ module slip_test
   logic [31:0]         meta_next;
 
   // Phase error divide
-  logic [21:0]         remainder;
+  logic [19:0]         remainder;
   logic [20:0]         divisor;
   logic [13:0]         quotient;
   logic                quotient_negative;
   logic [19:0]         abs_l2i;
   logic [19:0]         abs_l2q;
-  logic signed [22:0]  trial;
+  logic [19:0]         flipped_l2q;
+  logic [33:0]         numerator;
+  logic [20:0]         partial;
+  // Bit 20 of the trial is zero whenever the trial is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0]         trial;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [14:0]  error_value;
   logic [31:0]         phase_error;
 
@@ -93,6 +100,7 @@ module slip_test
   logic [31:0]         alu_sum;
   logic [31:0]         gf;
   logic [31:0]         gsum;
+  logic [31:0]         level;
   logic [31:0]         operand;
   logic signed [42:0]  horner;
   logic signed [42:0]  horner_base;
@@ -102,7 +110,6 @@ module slip_test
   logic [31:0]         residual;
   logic [31:0]         residual_magnitude;
   logic                slip;
-  logic                restart;
 
   // S0 and S1 update
   logic signed [40:0]  update_a;
@@ -141,7 +148,7 @@ module slip_test
   // Steps keep the loop engine's numbering: start comes at step 4, and the
   // job stays on the engine's registers until busy falls
   assign accept = start && (job.gen == job_generation);
-  assign finish = (step == 5'd29) && !(rec_valid && !rec_ready);
+  assign finish = (step == 5'd30) && !(rec_valid && !rec_ready);
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -155,7 +162,7 @@ module slip_test
     end else if (busy) begin
       if (finish) begin
         busy <= 1'b0;
-      end else if (step != 5'd29) begin
+      end else if (step != 5'd30) begin
         step <= step + 5'd1;
       end
     end
@@ -192,28 +199,38 @@ module slip_test
   // ==========================================================================
   // Phase error divide
   // ==========================================================================
-  // Restoring divide of |l2q| * 2^13 by |l2i| + |l2q|, one quotient bit per
-  // step. |l2q| never exceeds the divisor, so 14 bits hold the quotient.
+  // Restoring divide of |l2q| * 10430 by |l2i| + |l2q|, one quotient bit per
+  // step. |l2q| never exceeds the divisor, so the quotient fits 14 bits, and
+  // the numerator's low 14 bits are shifted out of the quotient register as
+  // its bits come in.
   assign abs_l2i     = job.l2i[19] ? -job.l2i : job.l2i;
   assign abs_l2q     = job.l2q[19] ? -job.l2q : job.l2q;
-  assign trial       = signed'({1'b0, remainder}) - signed'({2'b00, divisor});
+  assign partial     = {remainder, quotient[13]};
+  assign trial       = {1'b0, partial} - {1'b0, divisor};
   assign error_value = quotient_negative ? -{1'b0, quotient} : {1'b0, quotient};
   assign phase_error = (divisor == 21'd0) ? 32'd0 : 32'(error_value);
 
+  // |l2q| * 10430 as (l2q ^ sign) * (2^13 + 2^11 + 2^7 + 2^6 - 2) + sign * 10430,
+  // so the negate does not sit in front of the adders
+  assign flipped_l2q = job.l2q ^ {20{job.l2q[19]}};
+  assign numerator   = (34'(flipped_l2q) << 13) + (34'(flipped_l2q) << 11)
+                     + (34'(flipped_l2q) << 7) + (34'(flipped_l2q) << 6)
+                     - (34'(flipped_l2q) << 1) + (job.l2q[19] ? 34'd10430 : 34'd0);
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      remainder         <= 22'd0;
+      remainder         <= 20'd0;
       divisor           <= 21'd0;
       quotient          <= 14'd0;
       quotient_negative <= 1'b0;
     end else if (accept) begin
-      remainder         <= {2'b00, abs_l2q};
+      remainder         <= numerator[33:14];
       divisor           <= 21'(abs_l2i) + 21'(abs_l2q);
-      quotient          <= 14'd0;
+      quotient          <= numerator[13:0];
       quotient_negative <= job.l2i[19] ^ job.l2q[19];
     end else if (busy && step <= 5'd18) begin
-      remainder <= trial[22] ? remainder << 1 : 22'(trial <<< 1);
-      quotient  <= {quotient[12:0], !trial[22]};
+      remainder <= trial[21] ? partial[19:0] : 20'(trial);
+      quotient  <= {quotient[12:0], !trial[21]};
     end
   end
 
@@ -227,27 +244,34 @@ module slip_test
       5'd10,
       5'd14:   alu_x = gf;
       5'd18:   alu_x = horner[39:8];
+      5'd26:   alu_x = level;
       default: alu_x = gsum;
     endcase
 
     case (step)
       5'd8, 5'd9, 5'd10: alu_y = read1;
       5'd15:             alu_y = gf;
+      5'd16:             alu_y = level;
       5'd18:             alu_y = s0[35:4];
       5'd25:             alu_y = prediction;
+      5'd26:             alu_y = residual;
       default:           alu_y = horner[31:0];
     endcase
 
-    alu_subtract = (step != 5'd10) && (step != 5'd15);
+    alu_subtract = (step != 5'd10) && (step != 5'd15) && (step != 5'd26);
   end
 
   assign alu_sum = alu_x + (alu_y ^ {32{alu_subtract}}) + {31'd0, alu_subtract};
 
-  // gf holds d1, then gf + d1, then the new gf, and gsum ends as x
+  // gf holds d1, then gf + d1, then the new gf. On an entry gsum drops the
+  // level at step 16 and ends as x, otherwise it ends as the running sum.
+  // After the decision prediction keeps the value for the history, which is
+  // x, or the prediction itself after a slip.
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       gf         <= 32'd0;
       gsum       <= 32'd0;
+      level      <= 32'd0;
       operand    <= 32'd0;
       prediction <= 32'd0;
       residual   <= 32'd0;
@@ -262,6 +286,18 @@ module slip_test
         5'd25:              residual   <= alu_sum;
         default: ;
       endcase
+
+      if (step == 5'd14) begin
+        level <= read1;
+      end
+
+      if (step == 5'd16 && entry) begin
+        gsum <= alu_sum;
+      end
+
+      if (step == 5'd26 && !slip) begin
+        prediction <= gsum;
+      end
     end
   end
 
@@ -309,13 +345,13 @@ module slip_test
   assign full       = (count == 6'd32);
   assign xold       = full ? 37'(signed'(read0)) : 37'sd0;
 
-  // S0 = S0 - xold + x at step 25, then S1 = S1 - S0 + 32x with the new S0
-  // at step 26. After a slip, step 27 restarts the fit with S0 = x and
-  // S1 = 0 - x + 32x, so the threshold compare stays off the adder path.
-  assign update_a   = (step == 5'd25) ? 41'(s0) : (step == 5'd27) ? 41'sd0 : s1;
-  assign update_b   = (step == 5'd25) ? 41'(xold)
-                    : (step == 5'd27) ? 41'(signed'(gsum)) : 41'(s0);
-  assign update_c   = (step == 5'd25) ? 41'(signed'(gsum)) : (41'(signed'(gsum)) <<< 5);
+  // The fit takes the entry after the decision, once prediction holds it:
+  // S0 = S0 - xold + x at step 27, then S1 = S1 - S0 + 32x with the new S0
+  // at step 28
+  assign update_a = (step == 5'd27) ? 41'(s0) : s1;
+  assign update_b = (step == 5'd27) ? 41'(xold) : 41'(s0);
+  assign update_c = (step == 5'd27) ? 41'(signed'(prediction)) : (41'(signed'(prediction)) <<< 5);
+
   assign update_sum = update_a - update_b + update_c;
 
   always_comb begin
@@ -323,8 +359,8 @@ module slip_test
     meta_next[8:0]   = s1[40:32];
     meta_next[13:9]  = s0[36:32];
     meta_next[17:14] = entry ? 4'd0 : nsum_next;
-    meta_next[22:18] = restart ? 5'd1 : entry ? write_pointer + 5'd1 : write_pointer;
-    meta_next[28:23] = restart ? 6'd1 : (entry && !full) ? count + 6'd1 : count;
+    meta_next[22:18] = entry ? write_pointer + 5'd1 : write_pointer;
+    meta_next[28:23] = (entry && !full) ? count + 6'd1 : count;
   end
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
@@ -356,16 +392,12 @@ module slip_test
         s1[31:0] <= fresh ? 32'd0 : read1;
       end
 
-      if (step == 5'd25 && entry) begin
+      if (step == 5'd27 && entry) begin
         s0 <= 37'(update_sum);
       end
 
-      if ((step == 5'd26 && entry) || (step == 5'd27 && restart)) begin
+      if (step == 5'd28 && entry) begin
         s1 <= update_sum;
-      end
-
-      if (step == 5'd27 && restart) begin
-        s0 <= 37'(signed'(gsum));
       end
     end
   end
@@ -383,13 +415,11 @@ module slip_test
     if (!rst_core_n) begin
       slip_set_valid   <= 1'b0;
       slip_set_channel <= 4'd0;
-      restart          <= 1'b0;
       rec_valid        <= 1'b0;
     end else begin
       slip_set_valid <= busy && (step == 5'd26) && slip;
       if (busy && step == 5'd26) begin
         slip_set_channel <= job.channel;
-        restart          <= slip;
         rec_valid        <= slip && records_on;
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
@@ -406,7 +436,7 @@ module slip_test
   // ==========================================================================
   // History memories
   // ==========================================================================
-  // Words 6, 1, 0, 2, 3, 4, 5 are read into read1 at steps 7 to 13
+  // Words 6, 1, 0, 2, 3, 4, 5, 7 are read into read1 at steps 7 to 14
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hist1_enable     <= 1'b0;
@@ -425,6 +455,7 @@ module slip_test
         5'd8:  hist1_address <= {job.channel, WORD_GSUM};
         5'd9:  hist1_address <= {job.channel, WORD_S0};
         5'd10: hist1_address <= {job.channel, WORD_S1};
+        5'd11: hist1_address <= {job.channel, WORD_LEVEL};
         5'd13: begin
           hist1_enable     <= 1'b1;
           hist1_write      <= 1'b1;
@@ -445,18 +476,22 @@ module slip_test
           hist1_write_data <= (fresh || entry) ? 32'd0 : gsum;
         end
         5'd26: begin
-          hist1_address    <= {job.channel, WORD_S0};
-          hist1_write_data <= fresh ? 32'd0 : slip ? gsum : s0[31:0];
+          hist1_address    <= {job.channel, WORD_LEVEL};
+          hist1_write_data <= fresh ? 32'd0 : slip ? alu_sum : level;
         end
         5'd27: begin
-          hist1_address    <= {job.channel, WORD_S1};
-          hist1_write_data <= fresh ? 32'd0 : restart ? update_sum[31:0] : s1[31:0];
+          hist1_address    <= {job.channel, WORD_S0};
+          hist1_write_data <= fresh ? 32'd0 : entry ? update_sum[31:0] : s0[31:0];
         end
         5'd28: begin
+          hist1_address    <= {job.channel, WORD_S1};
+          hist1_write_data <= fresh ? 32'd0 : entry ? update_sum[31:0] : s1[31:0];
+        end
+        5'd29: begin
           hist1_address    <= {job.channel, WORD_META};
           hist1_write_data <= fresh ? 32'd0 : meta_next;
         end
-        5'd11, 5'd16, 5'd29: begin
+        5'd12, 5'd16, 5'd30: begin
           hist1_enable <= 1'b0;
         end
         default: ;
@@ -464,9 +499,9 @@ module slip_test
     end
   end
 
-  // x[wp] is read for the step 25 update. x is written a cycle after the
-  // decision, at entry 0 when a slip restarts the fit.
-  assign hist0_write_data = gsum;
+  // x[wp] is read for the step 27 update, and the new entry is written in
+  // the same cycle
+  assign hist0_write_data = prediction;
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -475,15 +510,15 @@ module slip_test
       hist0_address <= 9'd0;
     end else if (busy) begin
       case (step)
-        5'd22: begin
+        5'd24: begin
           hist0_enable  <= entry && full;
           hist0_write   <= 1'b0;
           hist0_address <= {job.channel, write_pointer};
         end
-        5'd26: begin
+        5'd27: begin
           hist0_enable  <= entry;
           hist0_write   <= 1'b1;
-          hist0_address <= {job.channel, slip ? 5'd0 : write_pointer};
+          hist0_address <= {job.channel, write_pointer};
         end
         default: begin
           hist0_enable <= 1'b0;
