@@ -22,7 +22,8 @@ for port in dropped_ports:
 header = re.sub(r",\s*\)", ")", header)
 body = text[header_end:]
 for port in dropped_ports:
-    body = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+%s\s*;" % re.escape(port), r"wire\1 %s;" % port, body)
+    declared = re.search(r"\bwire(\s*\[[^\]]*\])?\s+%s\s*;" % re.escape(port), body)
+    body = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+%s\s*;" % re.escape(port), "" if declared else r"wire\1 %s;" % port, body)
 
 instance = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 pin = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)

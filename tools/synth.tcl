@@ -59,6 +59,10 @@ link_design sora_pissodes
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 
+# The test clock muxes and the reset bypass muxes are kit cells in the RTL, so
+# that the crossing check sees test_mode cut the functional path; they stay.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2"]
+
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port

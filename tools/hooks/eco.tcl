@@ -6,4 +6,3 @@
 # slack or skew is undone by the tool.
 repair_clock_tree -max_skew $cts_repair_skew -judge_by worst_slack \
     -extract_args [list -ext_model_file $rules -allow_connection_faults]
-extract_parasitics -ext_model_file $rules -allow_connection_faults
