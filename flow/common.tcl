@@ -36,11 +36,10 @@ proc read_libraries {corner} {
 }
 
 proc read_physical {} {
-    global kit platform sram_macros bond_pad
+    global kit sram_macros
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
     read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-    read_lef $platform/lef/$bond_pad.lef
     foreach macro $sram_macros {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
     }

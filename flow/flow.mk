@@ -2,6 +2,10 @@
 # flow.mk : synthesis to GDS, stage by stage
 # =============================================================================
 
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 FLOW_BUILD  := $(BUILD)/flow
 SYNTH_DIR   := $(FLOW_BUILD)/synth
 LOGS        := $(FLOW_BUILD)/logs
@@ -74,11 +78,11 @@ $(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/2_place.odb $(SHIFT_SDC) $(FLOW_COMMON) \
 $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(FLOW_COMMON) $(ROOT)/flow/route.tcl
 	$(call layout,$(ROOT)/flow/route.tcl,4_route)
 
-$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FLOW_COMMON) $(ROOT)/flow/eco.tcl
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FLOW_COMMON) $(ROOT)/flow/eco.tcl $(ROOT)/flow/fill.json
 	$(call layout,$(ROOT)/flow/eco.tcl,5_final)
 
 # =============================================================================
-# GDS: merge, seal ring, metal fill
+# GDS: merge, seal ring, and the kit's fill of Activ, GatPoly and the top metals
 # =============================================================================
 
 KLAYOUT_KIT := KLAYOUT_PATH=$(KIT)/libs.tech/klayout PDK=ihp-sg13g2 $(PINNED) klayout -n sg13g2 -zz
@@ -91,7 +95,7 @@ $(GDS): $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/merge_gds.py
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 		-rd input=$(FLOW_BUILD)/merged.gds -rd output=$(FLOW_BUILD)/sealed.gds \
 		> $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FLOW_BUILD)/sealed.gds \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_metal $(FLOW_BUILD)/sealed.gds \
 		> $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
 
 # =============================================================================
@@ -109,9 +113,6 @@ $(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
 # =============================================================================
 # CI: through global placement, with the checks that gate a landing
 # =============================================================================
-
-# Checks that read a built database take it as it stands (order-only), so that
-# an RTL edit never starts a new layout behind a check.
 
 flow-ci: $(FLOW_BUILD)/2_place.odb
 	CHECK_MODE=func  CHECK_SDC=$(FUNC_SDC)  $(LAYOUT) $(ROOT)/flow/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 \
@@ -134,14 +135,21 @@ ci-place: flow-ci
 
 .PHONY: check-floorplan check-floorplan-bad clock-report shift-sim equiv
 
+# Checks read the built files as they stand and have none of them as a
+# prerequisite, so that an RTL edit never starts a layout behind a check; a
+# missing file fails the check.
+built = @test -e $(1) || { echo "missing $(1): build it first"; exit 1; }
+
 CHECK_DB ?= $(FLOW_BUILD)/2_place.odb
 
-check-floorplan: | $(CHECK_DB)
+check-floorplan:
+	$(call built,$(CHECK_DB))
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) $(ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E ' (pass|FAIL) ' $(LOGS)/check_floorplan.log; exit $$status
 
-check-floorplan-bad: | $(CHECK_DB)
+check-floorplan-bad:
+	$(call built,$(CHECK_DB))
 	@mkdir -p $(LOGS)
 	@if CHECK_DB=$(CHECK_DB) FLOORPLAN_SETTINGS=$(ROOT)/tests/cases/floorplan_bad_settings.tcl \
 		$(LAYOUT) $(ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
@@ -156,7 +164,8 @@ check-floorplan-bad: | $(CHECK_DB)
 
 CLOCK_DB ?= $(FLOW_BUILD)/5_final.odb
 
-clock-report: | $(CLOCK_DB)
+clock-report:
+	$(call built,$(CLOCK_DB))
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt CLOCK_SPEF=$(CLOCK_SPEF) \
 		$(LAYOUT) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 \
 		|| { tail -20 $(LOGS)/clock_report.log; exit 1; }
@@ -183,7 +192,9 @@ $(CELL_MODELS): $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@mkdir -p $(@D)
 	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $< > $@
 
-shift-sim: $(CELL_MODELS) | $(SHIFT_NETLIST)
+shift-sim: $(CELL_MODELS)
+	$(call built,$(SHIFT_NETLIST))
+	$(call built,$(FLOW_BUILD)/reports/scan_chains.txt)
 	@mkdir -p $(FLOW_BUILD)/shift
 	printf '%s\n' $(KIT_VERILOG) $(SHIFT_NETLIST) $(ROOT)/scripts/shift_tb.sv > $(FLOW_BUILD)/shift/files.f
 	lengths=$$(awk '$$3 == "length" {printf "+length%s=%s ", $$2, $$4}' $(FLOW_BUILD)/reports/scan_chains.txt); \
@@ -205,7 +216,9 @@ empty :=
 space := $(empty) $(empty)
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
-equiv: | $(EQUIV_NETLIST)
+equiv:
+	$(call built,$(EQUIV_NETLIST))
+	$(call built,$(SYNTH_DIR)/stages)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
 	$(REFERENCE) --top sora_pissodes -G CHANNELS=$(CHANNELS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 		--all-boxes --remove-port scan_out -o $(EQUIV_DIR)/in/ref_raw.v $(RTL_FILES) > $(LOGS)/equiv_ref.log 2>&1 \
@@ -214,6 +227,9 @@ equiv: | $(EQUIV_NETLIST)
 	cp $(EQUIV_DIR)/in/ref_raw.v.boxes $(EQUIV_DIR)/in/ref.v.boxes
 	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	for stage in $(EQUIV_DIR)/in/stages/*.v; do \
+		python3 $(ROOT)/tools/netlist_for_equiv.py $$stage $$stage.wires scan_out && mv $$stage.wires $$stage || exit 1; \
+	done
 	echo "$$equivalence_job" > $(EQUIV_DIR)/job.yml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yml > $(LOGS)/equiv.log 2>&1; \
 	status=$$?; tail -15 $(LOGS)/equiv.log; exit $$status

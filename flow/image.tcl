@@ -7,7 +7,6 @@ source $::env(ROOT)/flow/settings.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $platform/lef/$bond_pad.lef
 foreach macro $sram_macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

@@ -16,13 +16,11 @@ lef_files = [
     os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
     os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(refs, "sg13g2_io", "lef", "sg13g2_io.lef"),
-    os.path.join(platform, "lef", "bondpad_70x70.lef"),
 ] + [os.path.join(refs, "sg13g2_sram", "lef", f"{macro}.lef") for macro in sram_macros]
 
 gds_files = [
     os.path.join(refs, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(refs, "sg13g2_io", "gds", "sg13g2_io.gds"),
-    os.path.join(platform, "gds", "bondpad_70x70.gds"),
 ] + [os.path.join(refs, "sg13g2_sram", "gds", f"{macro}.gds") for macro in sram_macros]
 
 # -----------------------------------------------------------------------------
@@ -51,6 +49,24 @@ for index in top.each_child_cell():
 if empty:
     print("cells without layout: " + " ".join(sorted(empty)))
     sys.exit(1)
+
+# -----------------------------------------------------------------------------
+# Bond pads: one abutting the bond edge of each pad, flat in the top cell
+# -----------------------------------------------------------------------------
+
+bond_layout = pya.Layout()
+bond_layout.read(os.path.join(platform, "gds", "bondpad_70x70.gds"))
+bond_source = bond_layout.cell("bondpad_70x70")
+bond_cell = layout.create_cell("bondpad_70x70")
+bond_cell.copy_tree(bond_source)
+
+pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
+offset = pya.Trans(int(5.0 / layout.dbu), int(-70.0 / layout.dbu))
+for pad in pads:
+    placed = top.insert(pya.CellInstArray(bond_cell.cell_index(), pad.trans * offset))
+    placed.flatten()
+layout.prune_cell(bond_cell.cell_index(), -1)
+print(f"drew {len(pads)} bond pads")
 
 layout.write(gds_file)  # noqa: F821, given by -rd
 print(f"merged {def_file} into {gds_file}, top cell {top.name}")  # noqa: F821

@@ -86,15 +86,52 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # -----------------------------------------------------------------------------
-# Bond pads and port pins
+# Port pins on the pads' bond edge
 # -----------------------------------------------------------------------------
 
-set pad_names [lmap inst [$block getInsts] {
-    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-    $inst getName
-}]
-place_bondpad -bond $bond_pad -offset {5.0 -70.0} {*}$pad_names
-place_io_terminals [lmap inst [dict values $signal_pad] {format %s/pad [$inst getName]}]
+# The bond pads are drawn by the GDS merge, abutting each pad, and are not in
+# the database: so no signal shape stands above Metal5, and each port has one
+# pin on its pad's bond edge (5 to 75 um across, 3 um deep, on every metal).
+proc bond_edge_pin {bterm inst layer} {
+    global tech
+    set rect [odb::Rect 5000 0 75000 3000]
+    [$inst getTransform] apply $rect
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    $bpin setPlacementStatus FIRM
+}
+
+# The port pin lies on the pad's own pin, so the net from pad to port needs no
+# wire: it is neither buffered nor given to the router, whose grid has no
+# room inside the pad.
+dict for {port inst} $signal_pad {
+    bond_edge_pin [$block findBTerm $port] $inst Metal5
+    set net [$block findNet $port]
+    $net setDoNotTouch 1
+    $net setSpecial
+}
 
 remove_io_rows
 global_connect
+
+# Supply ports, one pin on each supply pad, on the top metal
+foreach {master net_name use} {
+    sg13g2_IOPadVdd   VDD   POWER
+    sg13g2_IOPadVss   VSS   GROUND
+    sg13g2_IOPadIOVdd IOVDD POWER
+    sg13g2_IOPadIOVss IOVSS GROUND
+} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType $use
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            bond_edge_pin $bterm $inst TopMetal2
+        }
+    }
+}

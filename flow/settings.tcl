@@ -12,7 +12,6 @@ set sram_macros {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
-set bond_pad   bondpad_70x70
 
 # =============================================================================
 # Floorplan
@@ -149,14 +148,13 @@ set dont_use_cells {
 set cts_cluster_size   8
 set cts_max_skew       0.25
 set cts_repair_skew    0.20
-set cts_buffers        {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_buffers        {sg13g2_buf_8 sg13g2_buf_4}
 set cts_root_buffer    sg13g2_buf_16
 set hold_margin        0.1
-set hold_cells         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
 # =============================================================================
 # Routing and finishing
 # =============================================================================
 
-set layer_adjustment   0.30
+set layer_adjustment   0.20
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

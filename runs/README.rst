@@ -14,15 +14,15 @@ DRC the router's markers after detailed routing.
 
 The table lists every run that decided something.
 
-=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
-Run    Stage reached   WNS (ns)  TNS    Hold (ns) Overflow    DRC  Area (um2)  Decided
-=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
-r01    routed, ECO     +0.639    0      +0.094    not kept    0    1,578,856   core sizing share, CHANNELS
-r02    routed, ECO     +0.667    0      +0.029    not checked 0    1,232,801   SRAM write port balance
-r03    routed, ECO     +0.880    0      +0.067    153         0    1,246,491   routed clock tree repair
-r04    routed, ECO     +0.858    0      +0.027    1           0    1,247,868   east macros off the edge
-r05    GDS             +0.858    0      +0.077    0           0    1,241,411   channel mouth blockage
-=====  ==============  ========  =====  ========  ==========  ===  ==========  ===========================
+=====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
+Run    Stage reached   WNS (ns)  TNS  Hold (ns)  Overflow     DRC  Area (um2)  Decided
+=====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
+r01    routed, ECO     +0.639    0    +0.094     not kept     0    1,578,856   core sizing share, CHANNELS
+r02    routed, ECO     +0.667    0    +0.029     not checked  0    1,232,801   SRAM write port balance
+r03    routed, ECO     +0.880    0    +0.067     153          0    1,246,491   routed clock tree repair
+r04    routed, ECO     +0.858    0    +0.027     1            0    1,247,868   east macros off the edge
+r05    GDS             +0.858    0    +0.077     0            0    1,241,411   channel mouth blockage
+=====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 2. Records
 ==========
