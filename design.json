@@ -71,7 +71,8 @@
       "+test=reset_por",
       "+test=epochs_park_reseed",
       "+test=seed_idle",
-      "+test=slip"
+      "+test=slip",
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",

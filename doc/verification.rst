@@ -43,7 +43,8 @@ tb/sora_tb_runs.svh        one task per run
 ==========
 
 Each clock runs at its specified period. The core clock takes its period from
-``+period_ns`` when given. The phases below were chosen so that edges of
+``+period_ns`` when given. The overrun run sets its own core period, and the
+test-mode phase of the requests run stops ``core_clk`` and ``smp_clk``. The phases below were chosen so that edges of
 ``smp_clk`` and ``host_clk`` never coincide, which makes the sample index of a
 reset release exact in every simulator.
 
@@ -138,6 +139,7 @@ epochs_park_reseed     coincident epochs, park with the dump queued, reseed     
                                                                                            S-6
 seed_idle              one channel seeded from full idle, records bit-exact                DR-1, DR-11, S-2
 slip                   L1 phase step, slip record, alarm and flag clearing                 S-1
+overrun                core_clk too slow for the samples, every word popped or counted
 =====================  ==================================================================  ====================
 
 2.2 workload
@@ -180,9 +182,15 @@ request right after it answered. A request whose first nibble falls on the
 edge that transfers the last response nibble must also be dropped (interface
 specification, section 3.4). The run then sends requests with random gaps and
 reads responses under a toggling ready. Last, ``test_mode`` is raised during a
-``rst_n`` pulse. With every clock taken from ``host_clk`` the link and the
-registers must still answer, and the next ``rst_n`` in functional mode must
-return CONTROL to its reset value.
+``rst_n`` pulse, and ``core_clk`` and ``smp_clk`` are stopped. With every clock
+taken from ``host_clk`` the link and the registers must still answer. The
+sample domain then captures a word at every ``host_clk`` edge and the core pops
+one per frame of three, so two TIMEBASE reads 300 cycles apart must differ by
+the number of frames between them. Because the core samples TIMEBASE between
+the last nibble of a request and the last nibble of its response, the
+difference is bounded by those cycles divided by three, plus and minus one. A
+domain left without a clock in test mode stops the timebase. The next
+``rst_n`` in functional mode must return CONTROL to its reset value.
 
 2.5 reset_core
 ==============
@@ -270,7 +278,13 @@ All channels but the last are seeded with the same satellite of the seed_idle
 scenario at the same sample, so that their epochs coincide and their dumps
 queue together. The second-last channel, which is served last, is parked while
 its first dump waits in the queue, about 350 ns after the dumps are captured.
-QUEUE_WAIT_MAX must then be above 0. That channel and the last one, never used
+QUEUE_WAIT_MAX must then be exactly 121. Channels 0 to 4 sit in slots 0, 1, 2,
+0 and 1, and a slot captures in its own cycle of the frame (Sora-Pissodes
+design plan, section 1.3), so the pending bits rise over three cycles and the
+queue, which takes the lowest pending channel in each cycle, receives the
+channels in order. Channel 0 is popped at t = 2 and every later channel one
+job of 30 cycles after the one before, so channel k waits 2 + 30k - (k mod 3)
+cycles and channel 4 waits 121. That channel and the last one, never used
 before, are then seeded identically. The channels started together must send
 identical 100 Hz records apart from the channel number, and the reseeded
 channel must send the same record as the fresh one apart from channel and
@@ -289,12 +303,38 @@ must match the model.
 2.12 slip
 =========
 
-The two satellites of the slip scenario are tracked, and an L1 phase step of
+The four satellites of the slip scenario are tracked on channels 0, 2, 4 and
+5, in both lanes, and an L1 phase step of
 0.3 cycle is applied at the scenario's sample. ``slip_alarm`` must stay low until
 the sample of the first expected slip record and must be high when a slip
 record arrives. All records must match the model. SLIP_FLAGS must show the
 channels that slipped, a write of 1 to the other bits must leave it unchanged,
 and a write of 1 to its set bits must clear it and drop ``slip_alarm``.
+
+2.13 overrun
+============
+
+The core clock runs at 9.5 ns, so frames come at 35.1 MHz against 38.19 MHz
+of samples and about one word in twelve finds the sample FIFO full. The
+samples carry receiver noise and every channel is parked. After 20,000
+samples, two TIMEBASE reads 400 host cycles apart must differ by one word per
+frame, bounded as in the requests run. The sample clock is then stopped and the
+FIFO drains. The word of the last ``smp_clk`` edge is still in the capture
+register (interface specification, section 2.3), so SAMPLE_OVERRUNS must equal
+exactly the words captured before that edge minus the TIMEBASE + 1 words
+popped, and must be above 0.
+
+The core clock then returns to its normal period, and the sample clock is
+given single edges with the core running until the popped count (TIMEBASE + 1)
+has the wanted value modulo 4. The first of these edges bring the write side's
+view of the read pointer up to date, since it is taken only on ``smp_clk``.
+``core_clk`` is then stopped for nine ``smp_clk`` edges, which offer nine
+words to the empty FIFO. Once the core runs again, exactly eight words must be
+popped and exactly one overrun counted. This is repeated for each of the four
+values, because a write side that misjudges the fill takes seven or nine words
+only at some pointer values, and a ninth word overwrites one that has not been
+read. The overrun count is checked only where the core clock runs or a single
+word is dropped, since a stopped core cannot see two overruns as two.
 
 ==========
 3. Results
@@ -308,26 +348,30 @@ on a shared machine and vary by about 10%.
 =====================  ==========  ========  ======  ==========================================================
 Run                    Simulated   Wall      Result  Notes
 =====================  ==========  ========  ======  ==========================================================
-workload               14.3 ms     12.5 s    pass    30 of 30 records, loop_latency_cycles 32,
+workload               14.3 ms     14.0 s    pass    30 of 30 records, loop_latency_cycles 32,
                                                      sample_overruns 0, QUEUE_WAIT_MAX 150
 idle                   0.40 ms     0.3 s     pass
-requests               0.08 ms     0.1 s     pass
-reset_core             6.4 ms      5.2 s     pass    record of channel 4 aborted after 20 nibbles
+requests               0.10 ms     0.1 s     pass    TIMEBASE 57 then 168 in test mode
+reset_core             5.9 ms      5.6 s     pass    record of channel 4 aborted after 20 nibbles
 reset_sample           0.49 ms     0.4 s     pass
-reset_link             5.6 ms      4.7 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
-reset_por              0.74 ms     0.6 s     pass
-record_full            38.2 ms     36.3 s    pass    106 of 114 records, RECORD_DROPS 6 after the overflow
+reset_link             5.6 ms      5.2 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
+reset_por              0.74 ms     0.7 s     pass
+record_full            38.2 ms     36.7 s    pass    106 of 114 records, RECORD_DROPS 6 after the overflow
                                                      and 8 at the end (2 of the 6 late records lost)
-epochs_park_reseed     5.7 ms      4.9 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
-seed_idle              5.8 ms      4.6 s     pass    1 of 1 record
-slip                   19.3 ms     16.2 s    pass    16 of 16 records
+epochs_park_reseed     5.7 ms      5.4 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
+seed_idle              5.8 ms      5.1 s     pass    1 of 1 record
+slip                   19.3 ms     18.3 s    pass    32 of 32 records
+overrun                0.59 ms     0.5 s     pass    1,684 overruns of 20,747 words, 8 popped after
+                                                     each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
 
-The ten runs other than record_full take 54 to 60 s together, above the 40 s
+The eleven runs other than record_full take about 56 s together, above the 40 s
 that the sign-off bench allows, and record_full alone takes 36 to 39 s.
 Verilator simulates this design at 1.1 to 1.5 ms per second, and most of that
 time goes to evaluating the triggers of about 170 clock and reset events, most
 of them gated clocks. Any run that must see a record needs 20 epochs, about
 206,000 samples or 4.5 s, the slip case needs 67 epochs and record_full
-needs the 140 epochs of its late records. The same runs in the four-state
-simulator passed as well, with no unknown output after reset.
+needs the 140 epochs of its late records. The runs passed in the four-state
+simulator as well, with no unknown output after reset, before the overrun run,
+the test-mode timebase check and the exact queue wait were added. These three
+have not been run in the four-state simulator.

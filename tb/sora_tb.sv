@@ -14,19 +14,25 @@ module sora_tb;
   // Clocks
   // ==========================================================================
 
-  real  core_period = 8.333;
-  logic core_clk    = 1'b0;
-  logic smp_clk     = 1'b0;
-  logic host_clk    = 1'b0;
-  logic smp_running = 1'b0;
+  real  core_period  = 8.333;
+  real  core_half    = 4.1665;
+  logic core_clk     = 1'b0;
+  logic smp_clk      = 1'b0;
+  logic host_clk     = 1'b0;
+  logic core_running = 1'b1;
+  logic smp_running  = 1'b0;
 
   // A fixed half period, rounded to 1 ps, keeps the simulator's scheduling
-  // cheap. At 8.333 ns the period comes out 1 ps long.
+  // cheap. At 8.333 ns the period comes out 1 ps long. A run may change
+  // core_half after the first host_clk edge.
   initial begin
-    real half;
     void'($value$plusargs("period_ns=%f", core_period));
-    half = core_period / 2.0;
-    forever #(half) core_clk = ~core_clk;
+    core_half = core_period / 2.0;
+    forever begin
+      #(core_half);
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   // The sample and host clock phases differ by an odd multiple of 5 ps, so
@@ -152,10 +158,10 @@ module sora_tb;
   `include "sora_tb_runs.svh"
 
   // One initial block per run keeps each run's code apart in the simulator's build
-  localparam int RUN_COUNT = 11;
+  localparam int RUN_COUNT = 12;
   localparam string RUN_NAMES [RUN_COUNT] = '{
     "workload", "idle", "requests", "reset_core", "reset_sample", "reset_link",
-    "reset_por", "record_full", "epochs_park_reseed", "seed_idle", "slip"};
+    "reset_por", "record_full", "epochs_park_reseed", "seed_idle", "slip", "overrun"};
 
   function automatic logic selected(string name);
     string chosen;
@@ -190,5 +196,6 @@ module sora_tb;
   initial if (selected("epochs_park_reseed")) begin run_epochs_park_reseed(); finish_run(); end
   initial if (selected("seed_idle"))          begin run_seed_idle();          finish_run(); end
   initial if (selected("slip"))               begin run_slip();               finish_run(); end
+  initial if (selected("overrun"))            begin run_overrun();            finish_run(); end
 
 endmodule

@@ -241,6 +241,28 @@
       fail($sformatf("TIMEBASE %s reads %0d, the pins were at TB %0d to %0d", when, value, earlier, timebase_now()));
   endtask
 
+  // The core takes TIMEBASE between a request's last nibble and the last
+  // nibble of its response, so two reads bound the frames between them.
+  task automatic check_frames(string when, real frame_ns, int gap_cycles);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint      first_sent;
+    longint      first_done;
+    real         fewest;
+    real         most;
+    read_reg(REG_TIMEBASE, first);
+    first_sent = request_end;
+    first_done = server_response.end_cycle;
+    idle_host(gap_cycles);
+    read_reg(REG_TIMEBASE, second);
+    fewest = real'(request_end - first_done) * HOST_NS / frame_ns - 1.0;
+    most   = real'(server_response.end_cycle - first_sent) * HOST_NS / frame_ns + 1.0;
+    note($sformatf("TIMEBASE %0d then %0d %s", first, second, when));
+    if (real'(second - first) < fewest || real'(second - first) > most)
+      fail($sformatf("TIMEBASE advanced by %0d %s, one word per frame of %0.1f ns gives %0.0f to %0.0f",
+                     second - first, when, frame_ns, fewest, most));
+  endtask
+
   task automatic check_mark(int period, int rises);
     real high;
     real cycle;
@@ -499,7 +521,9 @@
     link_live = 1'b0;
     rst_n     = 1'b0;
     idle_host(2);
-    test_mode = 1'b1;
+    core_running = 1'b0;
+    smp_running  = 1'b0;
+    test_mode    = 1'b1;
     idle_host(4);
     rst_n = 1'b1;
     idle_host(4);
@@ -509,9 +533,16 @@
     read_channels();
     write_reg(REG_CONTROL, 32'd5);
     check_reg(REG_CONTROL, 32'd5, 32'h0000_0007);
+
+    // With core_clk and smp_clk stopped, words are captured on every host_clk
+    // edge and popped once per frame of three, so the FIFO stays full.
+    check_frames("in test mode", 3.0 * HOST_NS, 300);
+
     rst_n = 1'b0;
     idle_host(2);
-    test_mode = 1'b0;
+    test_mode    = 1'b0;
+    core_running = 1'b1;
+    smp_running  = 1'b1;
     idle_host(4);
     rst_n = 1'b1;
     idle_host(4);
@@ -986,6 +1017,19 @@
   // epochs_park_reseed: coincident epochs, park with the dump queued
   // ==========================================================================
 
+  // Slot c % 3 captures in cycle c % 3 of the frame and its pending bit is
+  // set one cycle later. One channel moves into the queue per cycle, lowest
+  // first, so channel k is popped k jobs of 30 cycles after channel 0's pop
+  // at t = 2, and waits 2 + 30 k - (k % 3) cycles from its own capture.
+  function automatic int coincident_wait(int count);
+    int longest;
+    longest = 0;
+    for (int k = 0; k < count; k++)
+      if (2 + 30 * k - k % 3 > longest)
+        longest = 2 + 30 * k - k % 3;
+    return longest;
+  endfunction
+
   task automatic run_epochs_park_reseed();
     code_state_t state;
     logic [31:0] start;
@@ -1030,8 +1074,9 @@
     check_status(parked, STATE_PARKED, 32'd1);
     read_reg(REG_QUEUE_WAIT_MAX, value);
     note($sformatf("QUEUE_WAIT_MAX %0d after %0d coincident dumps", value[15:0], parked + 1));
-    if (value[15:0] == 16'd0)
-      fail("QUEUE_WAIT_MAX is 0 after coincident dumps");
+    if (value[15:0] != 16'(coincident_wait(parked + 1)))
+      fail($sformatf("QUEUE_WAIT_MAX is %0d after %0d coincident dumps, the queue order gives %0d",
+                     value[15:0], parked + 1, coincident_wait(parked + 1)));
 
     // Reseed it, and a never-used channel, identically
     start = 32'(timebase_now() + 3000);
@@ -1172,4 +1217,104 @@
     idle_host(2);
     if (slip_alarm !== 1'b0)
       fail("slip_alarm high after SLIP_FLAGS was cleared");
+  endtask
+
+  // ==========================================================================
+  // overrun: core_clk too slow for the sample rate
+  // ==========================================================================
+
+  localparam real OVERRUN_CORE_NS = 9.5;
+
+  task automatic run_overrun();
+    logic [31:0] timebase;
+    logic [31:0] overruns;
+    longint      written;
+
+    // Frames of three 9.5 ns cycles come at 35.1 MHz against 38.19 MHz of
+    // samples, so about one word in twelve finds the FIFO full.
+    @(negedge host_clk);
+    core_half = OVERRUN_CORE_NS / 2.0;
+    note($sformatf("core_clk period %0.3f ns", OVERRUN_CORE_NS));
+    noise_scenario();
+    stim_start();
+    stim_enabled    = 1'b1;
+    records_allowed = 1'b0;
+    power_on(1'b1);
+    set_watchdog(40000);
+
+    // A full FIFO gives a word to every frame
+    wait_samples(20000);
+    check_frames("with the FIFO full", 3.0 * OVERRUN_CORE_NS, 400);
+
+    // Samples stopped and the FIFO drained
+    smp_running = 1'b0;
+    idle_host(40);
+    read_reg(REG_TIMEBASE, timebase);
+    read_reg(REG_SAMPLE_OVERRUNS, overruns);
+    idle_host(20);
+    check_reg(REG_TIMEBASE, timebase);
+
+    // The word of the last edge is still in the capture register. Every
+    // earlier word was either popped or counted as an overrun.
+    written = pin_captured - tb_base;
+    note($sformatf("%0d words written or dropped, TIMEBASE %0d, SAMPLE_OVERRUNS %0d",
+                   written, timebase, overruns[15:0]));
+    if (overruns[15:0] == 16'd0)
+      fail("no overrun with frames slower than the samples");
+    if (longint'(overruns[15:0]) != written - longint'(timebase) - 1)
+      fail($sformatf("SAMPLE_OVERRUNS %0d, but %0d words were captured and %0d popped",
+                     overruns[15:0], written, longint'(timebase) + 1));
+    check_reg(REG_SAMPLE_OVERRUNS, overruns, 32'h0000_FFFF);
+
+    // Stalled core: the FIFO takes exactly eight words
+    core_half = core_period / 2.0;
+    sample_edges(3);
+    for (int residue = 0; residue < 4; residue++)
+      check_stalled_fill(residue);
+  endtask
+
+  // Exactly count rising smp_clk edges, then the clock stops low
+  task automatic sample_edges(int count);
+    smp_running = 1'b1;
+    repeat (count) @(posedge smp_clk);
+    smp_running = 1'b0;
+    @(negedge smp_clk);
+    @(negedge host_clk);
+  endtask
+
+  // The write side sees the read pointer only on smp_clk edges, so single
+  // edges with the core running first bring its view up to date, and they
+  // step the popped count to the wanted value modulo 4. Nine edges with
+  // core_clk stopped then offer nine words to the empty FIFO (the one left in
+  // the capture register and eight new ones).
+  task automatic check_stalled_fill(int residue);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] overruns;
+    logic [31:0] counted;
+    int          steps;
+
+    read_reg(REG_TIMEBASE, earlier);
+    steps = 0;
+    while ((earlier + 1) % 4 != residue && steps < 16) begin
+      sample_edges(1);
+      idle_host(4);
+      read_reg(REG_TIMEBASE, earlier);
+      steps++;
+    end
+    read_reg(REG_SAMPLE_OVERRUNS, overruns);
+
+    core_running = 1'b0;
+    idle_host(1);
+    sample_edges(9);
+    core_running = 1'b1;
+    idle_host(20);
+
+    read_reg(REG_TIMEBASE, later);
+    read_reg(REG_SAMPLE_OVERRUNS, counted);
+    note($sformatf("core stalled after %0d words: %0d popped afterwards, %0d overruns",
+                   earlier + 1, later - earlier, counted[15:0] - overruns[15:0]));
+    if (later - earlier != 32'd8 || counted[15:0] - overruns[15:0] != 16'd1)
+      fail($sformatf("nine words into the empty FIFO of eight after %0d popped: %0d popped, %0d overruns",
+                     earlier + 1, later - earlier, counted[15:0] - overruns[15:0]));
   endtask

@@ -12,6 +12,7 @@
   logic   tb_restart       = 1'b0;
   int     release_edges    = 0;
   longint pin_index        = -1;
+  longint pin_captured     = -1;
   longint tb_base          = 0;
 
   // TB 0 is the word on the pins at the third rising edge after the raw
@@ -22,7 +23,8 @@
     tb_restart       = restarts_timebase;
   endfunction
 
-  always @(posedge smp_clk)
+  always @(posedge smp_clk) begin
+    pin_captured = pin_index;
     if (release_counting) begin
       release_edges++;
       if (release_edges == 3) begin
@@ -32,6 +34,7 @@
         tb_restart = 1'b0;
       end
     end
+  end
 
   real    epoch_time [MAX_SATS];
 
