@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : last repairs on the routed database
+# eco.tcl : last repairs on the routed database, in func
 # =============================================================================
 
 source $::env(ROOT)/flow/common.tcl
@@ -34,10 +34,11 @@ if {$setup_misses || $hold_misses} {
         repair_timing -setup
     }
     if {$hold_misses} {
-        repair_timing -hold -hold_margin 0.02
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
     detailed_placement
     global_route -end_incremental
+    repair_antennas -ratio_margin $antenna_margin
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/5_final.drc.rpt -verbose 1
@@ -45,17 +46,4 @@ if {$setup_misses || $hold_misses} {
 }
 flow_hook eco
 
-# -----------------------------------------------------------------------------
-# Metal fill of Metal2 to Metal5 in the database, timed with the design
-# -----------------------------------------------------------------------------
-
-# Fill shapes from 1 um up, 0.5 um apart and 0.45 um from wires, reach the
-# 25 % that every 800 um window asks on these layers; the kit's own filler,
-# which keeps wider margins, left the core at 15 %.
-density_fill -rules $::env(ROOT)/flow/fill.json
-extract_parasitics -ext_model_file $rules -allow_connection_faults
-
-check_antennas -report_file $reports/5_final.antenna.rpt
-write_spef $build/5_final.spef
-report_stage 5_final
-save_stage 5_final
+save_stage 5_eco

@@ -78,12 +78,20 @@ $(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/2_place.odb $(SHIFT_SDC) $(FLOW_COMMON) \
 $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(FLOW_COMMON) $(ROOT)/flow/route.tcl
 	$(call layout,$(ROOT)/flow/route.tcl,4_route)
 
-$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FLOW_COMMON) $(ROOT)/flow/eco.tcl $(ROOT)/flow/fill.json
-	$(call layout,$(ROOT)/flow/eco.tcl,5_final)
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+		$(addprefix $(ROOT)/flow/,eco.tcl eco_shift.tcl finish.tcl fill.json)
+	$(call layout,$(ROOT)/flow/eco.tcl,5_eco)
+	$(call layout,$(ROOT)/flow/eco_shift.tcl,5_eco_shift)
+	$(call layout,$(ROOT)/flow/finish.tcl,5_final)
 
 # =============================================================================
-# GDS: merge, seal ring, and the kit's fill of Activ, GatPoly and the top metals
+# GDS: merge, seal ring, and the kit's fill of Activ, GatPoly and every metal
 # =============================================================================
+
+# The kit's metal fill goes in after the database's own fill of Metal2 to
+# Metal5 and only adds shapes where both leave room: without it Metal1 and
+# Metal2 stood at 28.9 % and 30.2 % of the die (run r06), under the 35 % of the
+# global density rules, and with it at 39.8 % and 43.7 %.
 
 KLAYOUT_KIT := KLAYOUT_PATH=$(KIT)/libs.tech/klayout PDK=ihp-sg13g2 $(PINNED) klayout -n sg13g2 -zz
 
@@ -95,7 +103,7 @@ $(GDS): $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/merge_gds.py
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 		-rd input=$(FLOW_BUILD)/merged.gds -rd output=$(FLOW_BUILD)/sealed.gds \
 		> $(LOGS)/gds_seal.log 2>&1 || { tail -20 $(LOGS)/gds_seal.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_metal $(FLOW_BUILD)/sealed.gds \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FLOW_BUILD)/sealed.gds \
 		> $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
 
 # =============================================================================

@@ -51,7 +51,8 @@ if empty:
     sys.exit(1)
 
 # -----------------------------------------------------------------------------
-# Bond pads: one abutting the bond edge of each pad, flat in the top cell
+# Bond pads: one abutting the bond edge of each pad, as instances of the
+# platform's bond pad cell
 # -----------------------------------------------------------------------------
 
 bond_layout = pya.Layout()
@@ -63,9 +64,7 @@ bond_cell.copy_tree(bond_source)
 pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
 offset = pya.Trans(int(5.0 / layout.dbu), int(-70.0 / layout.dbu))
 for pad in pads:
-    placed = top.insert(pya.CellInstArray(bond_cell.cell_index(), pad.trans * offset))
-    placed.flatten()
-layout.prune_cell(bond_cell.cell_index(), -1)
+    top.insert(pya.CellInstArray(bond_cell.cell_index(), pad.trans * offset))
 print(f"drew {len(pads)} bond pads")
 
 layout.write(gds_file)  # noqa: F821, given by -rd

@@ -151,10 +151,13 @@ set cts_repair_skew    0.20
 set cts_buffers        {sg13g2_buf_8 sg13g2_buf_4}
 set cts_root_buffer    sg13g2_buf_16
 set hold_margin        0.1
+set eco_hold_margin    0.03
 
 # =============================================================================
 # Routing and finishing
 # =============================================================================
 
 set layer_adjustment   0.20
+set antenna_margin     25
+set antenna_diode      sg13g2_antennanp
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -31,6 +31,20 @@ proc remove_dangling {net} {
     }
 }
 
+# The net at the head of a chain of buffers: a clock root, an inverter, or
+# the output of a clock gate. A pin may only move to a leaf of its own clock,
+# never behind a gate that its present net does not pass through.
+proc clock_source {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver_term $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
 set macros [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set inst
@@ -41,33 +55,47 @@ foreach macro $macros {
         set clock_pin [$macro findITerm ${port}_CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
 
-        # Leaf nets of the read registers, the most common first; a port that
-        # is only written takes those of the registers that drive its inputs.
-        set leaves [dict create]
-        foreach iterm [$macro getITerms] {
-            if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isInputSignal] || [[$load getMTerm] getName] ni {D SCD}} continue
-                set clock [[$load getInst] findITerm CLK]
-                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                    dict incr leaves [[$clock getNet] getName]
-                }
-            }
-        }
-        if {![dict size $leaves]} {
+        # Leaf nets of the read registers, the most common first, among those
+        # of the pin's own clock; failing those, the leaves of the registers
+        # that drive its inputs (a port that is only written, or read into
+        # registers behind a clock gate).
+        set source [clock_source [$clock_pin getNet]]
+        set leaf "NULL"
+        foreach kind {read drive} {
+            set leaves [dict create]
             foreach iterm [$macro getITerms] {
-                if {![regexp "^${port}_(ADDR|DIN|MEN|WEN)" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-                set driver [net_driver_term [$iterm getNet]]
-                if {$driver eq ""} continue
-                set clock [[$driver getInst] findITerm CLK]
-                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                    dict incr leaves [[$clock getNet] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm getNet] eq "NULL"} continue
+                if {$kind eq "read" && [string match "${port}_DOUT*" $pin]} {
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {![$load isInputSignal] || [[$load getMTerm] getName] ni {D SCD}} continue
+                        set clock [[$load getInst] findITerm CLK]
+                        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                            dict incr leaves [[$clock getNet] getName]
+                        }
+                    }
+                } elseif {$kind eq "drive" && [regexp "^${port}_(ADDR|DIN|MEN|WEN|REN)" $pin]} {
+                    set driver [net_driver_term [$iterm getNet]]
+                    if {$driver eq ""} continue
+                    set clock [[$driver getInst] findITerm CLK]
+                    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                        dict incr leaves [[$clock getNet] getName]
+                    }
                 }
             }
+            foreach {leaf_name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+                set candidate [$block findNet $leaf_name]
+                if {[clock_source $candidate] eq $source} {
+                    set leaf $candidate
+                    break
+                }
+            }
+            if {$leaf ne "NULL"} break
         }
-        if {![dict size $leaves]} continue
-        set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-        set leaf [$block findNet $leaf_name]
+        if {$leaf eq "NULL"} {
+            puts "SRAM clock pin [$macro getName]/${port}_CLK kept: no register of its clock reads or drives it"
+            continue
+        }
         set driver [net_driver_term $leaf]
         if {$driver eq ""} continue
         set leaf_buffer [$driver getInst]
