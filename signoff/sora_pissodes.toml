@@ -62,6 +62,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan"
 
+# Synthesis simplifies the next state of these registers, so that the
+# register-by-register comparison with the RTL finds states in which they
+# differ (run r06). The equivalence check of the final netlist against the RTL
+# (make equiv) proves every output and macro pin equal (run r07).
+[[retimed]]
+registers = ["u_core.u_config_regs.accept", "u_core.u_config_regs.channel_active_bits*",
+             "u_core.u_config_regs.decode_value*"]
+reason    = "next states simplified in synthesis; the final netlist is proved equal to the RTL at every output and macro pin by make equiv"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
