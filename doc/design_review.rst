@@ -118,3 +118,39 @@ S-6    A single fresh flag per channel was used up   serious   Each engine has i
        by the loop engine before the filter engine             per channel.
        saw the channel.
 =====  ============================================  ========  ====================================  ======================
+
+Every fix is made at the cause of its case. Five of the six cases have a
+directed check: S-1 an L1-only phase step in the slip run, S-2 an arm too close
+to its start in the idle run, S-3 an assertion on the published pointer in the
+record writer, S-4 a core hold in mid-record in reset_core, and S-6 a reseed in
+epochs_park_reseed. No run places a lane write in an empty frame on purpose, so
+S-5 rests on the bit-exact records of the workload run.
+
+==================================================
+3. Review of the changes after the specification
+==================================================
+
+The RTL and the plan, as changed after the specification, were checked in the
+same way. The findings are listed below.
+
+=====  ============================================  ========  ====================================  ======================
+Id     Failing case                                  Severity  Fix                                   Covered by
+=====  ============================================  ========  ====================================  ======================
+RC-1   After a detected slip the slip fit restarted  serious   The slip's residual is added to the   slip (bit-exact
+       from an empty history, so a second slip                 level L and the fit goes on, so it    against the model),
+       within the history span went unseen.                    is re-levelled instead of restarted.  the model's check of
+                                                                                                     two slips
+RC-2   The L2 discriminator phase error was added    minor     The error is scaled by 10430 (about   slip (bit-exact
+       to the L2 NCO phase in the wrong unit.                  65536 / 2 pi), so that it counts      against the model)
+                                                               2^-16 cycle, before it joins the L2
+                                                               phase.
+RC-3   The specification left ``time_mark`` after a  minor     It stays 0 until the first word is    reset_core (0 while
+       core reset open.                                        popped after the release, and the     held only)
+                                                               first high phase is one sample
+                                                               shorter.
+RC-4   The plan still gave one level of clock gates  minor     The plan gives the gates as built     idle power script,
+       and the architecture's cell estimates.                  and the synthesized unit sizes.       unit report
+RC-5   The plan gave the first synthesis figures as  minor     The plan states the first synthesis   floorplan check in CI
+       not yet stated, and sized the core with                 figures and the measured 8%.
+       17.5% growth.
+=====  ============================================  ========  ====================================  ======================

@@ -160,9 +160,13 @@ of the synchronised level, PPS_TIME takes the TB of the latest popped word.
 
 ``time_mark`` is a registered output on ``core_clk``. A mark counter counts
 popped words modulo MARK_PERIOD, and ``time_mark`` is 1 while the counter is
-below MARK_PERIOD >> 1, which gives a square wave of MARK_PERIOD samples. The
-counter restarts at 0 on a core reset and on every write of MARK_PERIOD.
-``time_mark`` is 0 while the core is in reset.
+below MARK_PERIOD >> 1, which gives a square wave of MARK_PERIOD samples.
+``time_mark`` is updated only when a word is popped, from the count that
+includes that word. The counter restarts at 0 on a core reset and on every
+write of MARK_PERIOD. ``time_mark`` is 0 while the core is in reset, and after
+the release it stays 0 until the first word is popped. That word makes the
+count 1, so the first high phase after the release is one sample shorter than
+the later ones.
 
 ===============
 3. Host link
@@ -756,10 +760,11 @@ After each reset the first access behaves as follows. A nibble on the first
 core hold is cleared, requests to core addresses are refused until LINK_STATUS
 bit 2 clears, and the first request after it clears is handled normally. After
 a sample reset or a core reset, the first sample is the one at the third
-``smp_clk`` edge (section 2.3). A record made in the first core cycle after the
-core side of the record buffer leaves reset is dropped and counted in
-RECORD_DROPS. In ``test_mode`` the reset synchronisers are
-bypassed and ``rst_n`` reaches every flop directly.
+``smp_clk`` edge (section 2.3). After a core reset or ``rst_n``, ``time_mark``
+stays 0 until that first sample is popped (section 2.4). A record made in the
+first core cycle after the core side of the record buffer leaves reset is
+dropped and counted in RECORD_DROPS. In ``test_mode`` the reset synchronisers
+are bypassed and ``rst_n`` reaches every flop directly.
 
 =========================================
 10. Requests that meet on one resource

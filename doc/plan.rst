@@ -30,27 +30,32 @@ partition boundary would cut.
 
 Each unit is one module in its own file. SRAMs, clock gates, clock muxes,
 synchronisers and pads sit behind wrapper modules. The units are listed below
-with their cell estimates for nine channels, which add up to about 32,500.
+with their cell estimates for nine channels, which add up to about 32,500, and
+with the cells that synthesis gave for each unit at CHANNELS = 6 (run r07).
 
-==================  =====================  ===============================================================  ======
-Unit                Clock                  Function                                                         Cells
-==================  =====================  ===============================================================  ======
-clock_reset         all                    test clock muxes, reset synchronisers, core and sample holds      100
-sample_if           smp_clk, core_clk      sample capture, sample FIFO                                       500
-sample_bus          core_clk               frame sequencer, sample broadcast, timebase, PPS, time mark       600
-lane (LANES)        core_clk, gated        three channel contexts, code and carrier NCOs, correlators        5,500 each
-dump_queue          core_clk, gated        pending bits, FIFO of channel numbers                             300
-loop_engine         core_clk, gated        discriminators, loop filters, L2 aiding, amplitudes, rates        4,500
-slip_test           core_clk, gated        geometry-free phase, history fit, slip decision                   1,500
-filter_engine       core_clk, gated        detrending, S4 and sigma-phi, divide and square root              4,000
-record_writer       core_clk, gated        record assembly, record buffer port A, drop policy                 1,000
-host_link           host_clk               nibble receiver and transmitter, parser, FIFOs, port B            2,000
-config_regs         core_clk, gated banks  registers, seeds, status counters                                 1,500
-==================  =====================  ===============================================================  ======
+==================  =====================  ===============================================================  ==========  ===============
+Unit                Clock                  Function                                                         Cells       Synthesized
+==================  =====================  ===============================================================  ==========  ===============
+clock_reset         all                    test clock muxes, reset synchronisers, core and sample holds     100         78
+sample_if           smp_clk, core_clk      sample capture, sample FIFO                                      500         276
+sample_bus          core_clk               frame sequencer, sample broadcast, timebase, PPS, time mark      600         699
+lane (LANES)        core_clk, gated        three channel contexts, code and carrier NCOs, correlators       5,500 each  9,629 and 9,636
+dump_queue          core_clk, gated        pending bits, FIFO of channel numbers                            300         809
+loop_engine         core_clk, gated        discriminators, loop filters, L2 aiding, amplitudes, rates       4,500       4,970
+slip_test           core_clk, gated        geometry-free phase, history fit, slip decision                  1,500       4,924
+filter_engine       core_clk, gated        detrending, S4 and sigma-phi, divide and square root             4,000       13,002
+record_writer       core_clk, gated        record assembly, record buffer port A, drop policy               1,000       703
+host_link           host_clk               nibble receiver and transmitter, parser, FIFOs, port B           2,000       959
+config_regs         core_clk, gated banks  registers, seeds, status counters                                1,500       6,170
+==================  =====================  ===============================================================  ==========  ===============
+
+The synthesis of run r07 comes to 52,710 cells and 12,183 flops in all,
+including 784 cells at the top level, the 64 pads and the seven SRAMs.
 
 CHANNELS is chosen after the first synthesis, within 6 to 12, to come nearest
-to 31,000 cells. LANES = ceil(CHANNELS / 3), and the last lane has fewer slots
-when CHANNELS is not a multiple of three.
+to 31,000 cells, and the first synthesis set it to 6 (section 6.1). LANES =
+ceil(CHANNELS / 3), and the last lane has fewer slots when CHANNELS is not a
+multiple of three.
 
 The lane's estimate is low. Each channel holds 959 flops of state, including
 its dump register of 280, and the lane's own synthesis at the slow corner gave
@@ -364,9 +369,10 @@ rst_n                each clock  reset synchroniser, asynchronous assertion
 
 The ``core_clk`` pad is on the south side, above the gap in SRAM row S1. The
 tree runs from the pad through the test clock mux to a root buffer just inside
-the core. The clock gates sit at the first level below the root, so that a
-closed gate stops its whole subtree. The branches are listed below. Each SRAM
-clock pin is a sink of the branch that holds its read registers.
+the core. The unit gates sit at the first level below the root, so that a
+closed gate stops its whole subtree. The lanes and ``config_regs`` have a
+second level of gates below their unit gate. The branches are listed below.
+Each SRAM clock pin is a sink of the branch that holds its read registers.
 
 =====================  ===========================================================  ==========================================
 Branch                 Gate enable                                                  SRAM clock pins
@@ -378,14 +384,51 @@ filter_engine          sample offered or queued, busy, statistics pending, recor
                        offered, park, SRAM enable registers
 dump_queue             dump event, pending bit or queue not empty
 record_writer          record offered, writing, pointer publishing, port enable     u_record_buf port A
-config banks           register write
-ungated                                                                             none (sample FIFO read side, sample_bus, timebase, status counters)
+config_regs            request waiting or in progress, slip flag set, late rate
+ungated                                                                             none (frame phase, PPS synchroniser and
+                                                                                    edge flop, time_mark and slip_alarm
+                                                                                    registers, lane write staging, request
+                                                                                    FIFO read pointer, record buffer read
+                                                                                    pointer copy, FIFO live and ready flags,
+                                                                                    FIFO and reset synchronisers)
 =====================  ===========================================================  ==========================================
 
+Each lane has 37 gates. Below the lane gate, each of its three slots has one
+gate for each of the NCOs and code generator, the chip counters, the P code
+generator and the dump register in stage 1, the W-chip integrals in stage 2 and
+the accumulators in stage 3, and one for each of its three rates and three
+pending rates. In ``config_regs`` the parent gate (``u_register_gate``) feeds
+71 gates at CHANNELS = 6, one for the request sequencer, the request register,
+the decode register, each of the seven read-write global registers, each
+squaring table entry, the channel states, each seed register of each channel,
+SLIP_FLAGS and LATE_RATES. Its enable covers the enable of every gate below it,
+because an edge that the parent stops is lost to all of them.
+
+The registers of ``sample_bus``, ``sample_if`` and ``host_link`` have gates of
+their own, each opened by the condition that loads its registers. They are
+listed below.
+
+==========================  ==========  ======================================================
+Registers                   Clock       Gate enable
+==========================  ==========  ======================================================
+TB and mark counter         core_clk    word popped, MARK_PERIOD written
+sample bus registers        core_clk    word popped with a channel active, valid frame ending
+PPS_TIME                    core_clk    PPS edge
+sample FIFO read pointer    core_clk    word popped from a FIFO that is not empty
+SAMPLE_OVERRUNS             core_clk    overrun seen while the count is not saturated
+response FIFO entry         core_clk    response pushed
+sample FIFO entry (each)    smp_clk     word pushed into that entry
+receive registers           host_clk    nibble valid
+record word and pointer     host_clk    word captured from port B
+transmit registers          host_clk    packet loaded, nibble moved
+==========================  ==========  ======================================================
+
 The ``smp_clk`` tree serves the capture registers and the write side of the
-sample FIFO only. The ``host_clk`` tree serves the host link and the record
-buffer's port B in ``func``, and every flop through the test clock muxes in
-``shift``.
+sample FIFO only. The capture register, the write pointer, the overrun toggle
+and the synchronisers are ungated. The ``host_clk`` tree serves the host link
+and the record buffer's port B in ``func``, and every flop through the test
+clock muxes in ``shift``. The holds, the link reset pulse and the link's
+control flops and synchronisers are ungated.
 
 4.2 Insertion and skew budget
 =============================
@@ -492,14 +535,17 @@ macros over the core area at RTL freeze. The seven SRAMs cover 0.6605 mm2
 (three 256x64 of 0.0932 mm2, one 256x48 of 0.0708 mm2, two 512x32 of
 0.0797 mm2 and the two-port 512x32 of 0.1507 mm2). The core side is
 
-    side = sqrt((0.6605 mm2 + 1.175 A) / 0.52)
+    side = sqrt((0.6605 mm2 + 1.08 A) / 0.52)
 
-where A is the synthesized standard-cell area after the scan swap and 17.5% is
-added for the clock tree, hold cells and repair. The die adds 340 um on each
-side: 70 um of bond pad, 70 um of seal ring offset, 180 um of I/O cells and a
-20 um gap that holds the core supply ring. The architecture's estimate of the
-final standard-cell area (0.6 to 1.0 mm2, repair included) gives the sizes
-below.
+where A is the synthesized standard-cell area after the scan swap and 8% is
+added for the clock tree, hold cells and repair (``repair_share`` in the flow
+settings). The plan first assumed 17.5%, and the first synthesis measured 8%
+(run r01). The core height is rounded to whole rows of 3.78 um and the width
+to whole sites of 0.48 um, so the two sides differ by less than one site. The
+die adds 340 um on each side: 70 um of bond pad, 70 um of seal ring offset,
+180 um of I/O cells and a 20 um gap that holds the core supply ring. The
+architecture's estimate of the final standard-cell area (0.6 to 1.0 mm2,
+repair included) gave the sizes below.
 
 ===============================  ==========  ==========  ==========
 Item                             Low         Nominal     High
@@ -510,14 +556,33 @@ core side                        1,557 um    1,676 um    1,787 um
 die side                         2,237 um    2,356 um    2,467 um
 ===============================  ==========  ==========  ==========
 
-**First synthesis.** The standard-cell area of the first full synthesis at
-CHANNELS = 9 is not yet stated. When it is, it is stated in this paragraph
-with the run that made it, and the core side follows from the formula above.
+**First synthesis.** The first full synthesis at CHANNELS = 9 gave 64,189
+cells and 15,931 flops with the units kept as modules, about twice the 31,000
+cells aimed at (run r01). CHANNELS was therefore set to 6, the value within 6
+to 12 that comes nearest to 31,000 cells, which gave 51,422 cells and 12,149
+flops. The same run measured the growth of the standard-cell area from the
+scan netlist to the routed design, which gives the 8% of the formula above.
 
-The unit syntheses of section 1.1 point to a standard-cell area above the
-architecture's range, because the lanes alone come to 0.78 mm2 at nine
-channels. The SRAM rows fit every core of 1,450 um or more (section 6.2), so a
-larger core keeps the same arrangement with a wider centre band.
+The RTL at freeze gives the figures below (run r07). The routed utilization
+counts standard cells and macros over the core.
+
+================================  ========================
+Item                              r07
+================================  ========================
+standard cells, synthesis         969,045.6 um2
+scan swap                         176,838.7 um2
+macros                            660,481.4 um2
+core side from the formula        1,910.5 um
+core                              1,908.96 x 1,908.90 um
+die side                          2,588.96 um
+standard cells, routed, no fill   1,248,859 um2
+utilization, routed               52.4%
+================================  ========================
+
+The standard cells came out above the architecture's estimate (section 1.1), so
+the core is larger than the range above. The SRAM rows fit every core of
+1,450 um or more (section 6.2), so the larger core keeps the same arrangement
+with a wider centre band.
 
 The die is not pad-limited. Sixteen pads of 80 um and two corners of 180 um need
 1,640 um per side, against 1,957 um or more inside the seal ring.
@@ -593,6 +658,16 @@ south  scan_in[0] scan_out[0] scan_in[1] scan_out[1] IOVSS IOVDD test_mode scan_
 north  VDD VSS IOVDD VDD VSS IOVSS IOVDD VDD pps_in time_mark slip_alarm VSS IOVSS IOVDD VDD VSS
 =====  ==========================================================================================================
 
+6.4 RTL freeze
+==============
+
+The RTL is frozen at commit e859ae1 ("Re-level the slip fit after a slip
+instead of restarting it, and scale the L2 error"). It gives the core of
+1,908.96 x 1,908.90 um and the die of 2,588.96 um square of section 6.1, and
+it routes at 52.4% utilization (run r07). After the freeze an RTL change needs
+a reason from a report, a review or a failing test, and the reason is written
+in its commit message.
+
 =============
 7. Power
 =============
@@ -611,14 +686,18 @@ to the GDS, and the density rules are checked.
 ==============
 
 Idle is the state with samples running and every channel parked. The limit is
-15% of the standard-cell power at full load. Every unit except the sample path,
-the timebase, the status counters and the host link is behind a clock gate at
-the top of the tree, the configuration banks are clocked only on writes, and
-the sample bus registers load only while a channel is active. The budget below
-counts clocked cells, weighted by their clock rate against 120 MHz and by the
-share of cycles in which their clock runs, with the cell counts of the unit
-syntheses at CHANNELS = 9 (section 1.1). It assumes the same power for every
-clocked cell and is therefore an estimate.
+15% of the standard-cell power at full load. The lanes, the engines, the dump
+queue, the record writer and the configuration registers are behind gates at
+the top of the tree, and the timebase, the sample bus registers, the sample
+FIFO, the status counters and the host link registers are gated by the
+conditions that load them (section 4.1). At idle the clock therefore reaches
+only the ungated registers, and on each popped word the timebase and the sample
+FIFO. The budget below counts clocked cells, weighted by their clock rate
+against 120 MHz and by the share of cycles in which their clock runs, with the
+cell counts of the unit syntheses at CHANNELS = 9 (section 1.1). It was made
+while the sample path, the timebase, the status counters and the host link were
+still ungated. It assumes the same power for every clocked cell and is
+therefore an estimate.
 
 ====================================================  ==========  ==========
 Cells                                                 Full load   Idle
@@ -638,7 +717,8 @@ With the architecture's cell estimates instead (5,500 cells per lane and
 the limit covers the clock trunk above the gates and leakage, which are the
 same at both loads. Idle and full-load power are measured on the placed
 netlist with the testbench's activity (the workload and idle runs) by the
-project's idle power script.
+project's idle power script. The measured idle figure is given in the README
+and in the run records, with the run that made it.
 
 7.3 IR drop
 ===========
