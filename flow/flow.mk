@@ -170,10 +170,12 @@ check-floorplan-bad:
 # Clock report at the slow corner
 # =============================================================================
 
-CLOCK_DB ?= $(FLOW_BUILD)/5_final.odb
+CLOCK_DB   ?= $(FLOW_BUILD)/5_final.odb
+CLOCK_SPEF ?= $(FLOW_BUILD)/5_final.spef
 
 clock-report:
 	$(call built,$(CLOCK_DB))
+	$(if $(CLOCK_SPEF),$(call built,$(CLOCK_SPEF)))
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt CLOCK_SPEF=$(CLOCK_SPEF) \
 		$(LAYOUT) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 \
 		|| { tail -20 $(LOGS)/clock_report.log; exit 1; }
