@@ -119,6 +119,27 @@ $(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
 		|| { tail -20 $(LOGS)/image.log; exit 1; }
 
 # =============================================================================
+# Hand-off views of the final database
+# =============================================================================
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(GDS)
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) $(ROOT)/flow/handoff.tcl \
+			> $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(HANDOFF)/sora_pissodes.gds
+	cp $(FLOW_BUILD)/5_final.v $(HANDOFF)/sora_pissodes.v
+	cp $(FLOW_BUILD)/5_final.spef $(HANDOFF)/sora_pissodes.spef
+	cp $(FUNC_SDC) $(HANDOFF)/sora_pissodes_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/sora_pissodes_shift.sdc
+	python3 $(ROOT)/scripts/pinout.py $(FLOW_BUILD)/5_final.def > $(HANDOFF)/pinout.csv
+	@ls $(HANDOFF)
+
+# =============================================================================
 # CI: through global placement, with the checks that gate a landing
 # =============================================================================
 
