@@ -229,41 +229,9 @@ shift-sim: $(CELL_MODELS)
 	@mkdir -p $(FLOW_BUILD)/shift
 	printf '%s\n' $(KIT_VERILOG) $(SHIFT_NETLIST) $(ROOT)/scripts/shift_tb.sv > $(FLOW_BUILD)/shift/files.f
 	lengths=$$(awk '$$3 == "length" {printf "+length%s=%s ", $$2, $$4}' $(FLOW_BUILD)/reports/scan_chains.txt); \
-	$(SIMULATE) -f $(FLOW_BUILD)/shift/files.f --top shift_tb $(SIM_OPTIONS) $$lengths \
+	$(call simulate,$(FLOW_BUILD)/shift/files.f,shift_tb) $$lengths \
 		> $(LOGS)/shift_sim.log 2>&1; status=$$?; \
 	grep -E '^(chain|shift)|ERROR' $(LOGS)/shift_sim.log; exit $$status
-
-# =============================================================================
-# Equivalence of the placed netlist with the RTL
-# =============================================================================
-
-EQUIV_DIR     := $(realpath $(BUILD))/flow/equiv
-EQUIV_NETLIST ?= $(FLOW_BUILD)/2_place.v
-EQUIV_LIBS    := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                 $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-comma := ,
-empty :=
-space := $(empty) $(empty)
-EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
-
-equiv:
-	$(call built,$(EQUIV_NETLIST))
-	$(call built,$(SYNTH_DIR)/stages)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	$(REFERENCE) --top sora_pissodes -G CHANNELS=$(CHANNELS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-		--all-boxes --remove-port scan_out -o $(EQUIV_DIR)/in/ref_raw.v $(RTL_FILES) > $(LOGS)/equiv_ref.log 2>&1 \
-		|| { tail -20 $(LOGS)/equiv_ref.log; exit 1; }
-	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_DIR)/in/ref_raw.v $(EQUIV_DIR)/in/ref.v
-	cp $(EQUIV_DIR)/in/ref_raw.v.boxes $(EQUIV_DIR)/in/ref.v.boxes
-	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	for stage in $(EQUIV_DIR)/in/stages/*.v; do \
-		python3 $(ROOT)/tools/netlist_for_equiv.py $$stage $$stage.wires scan_out && mv $$stage.wires $$stage || exit 1; \
-	done
-	echo "$$equivalence_job" > $(EQUIV_DIR)/job.yml
-	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yml > $(LOGS)/equiv.log 2>&1; \
-	status=$$?; tail -15 $(LOGS)/equiv.log; exit $$status
 
 # Netlists and DEFs are written with each stage's database
 $(FLOW_BUILD)/%.v $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb

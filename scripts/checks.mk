@@ -91,7 +91,7 @@ define xcheck_run
 	@mkdir -p $(CHECKS_BUILD)
 	@rm -f $(CHECKS_BUILD)/$(1).log
 	printf '%s\n' $(KIT_MODELS) $(2) $(XCHECK_BENCH) > $(CHECKS_BUILD)/$(1).f
-	timeout $(XCHECK_TIME) $(XCHECK_SIMULATE) -f $(CHECKS_BUILD)/$(1).f > $(CHECKS_BUILD)/$(1).log 2>&1
+	timeout $(XCHECK_TIME) $(call xcheck_simulate,$(CHECKS_BUILD)/$(1).f) > $(CHECKS_BUILD)/$(1).log 2>&1
 endef
 
 xcheck:

@@ -33,6 +33,9 @@ LAYOUT_UNMATCHED := STA-0366|STA-0367|STA-0368|STA-0369|not found
 SIMULATE    = $(PINNED) poppy sim
 SIM_OPTIONS = -nospecify --seed 1
 
+# $(call simulate,FILE_LIST,TOP)
+simulate = $(SIMULATE) -f $(1) --top $(2) $(SIM_OPTIONS)
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
