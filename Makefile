@@ -10,9 +10,27 @@ CHANNELS ?= 6
 all: gds
 
 help:
-	@echo "flow:   synth floorplan place cts route gds eco image"
-	@echo "checks: flow-ci equiv check-floorplan check-floorplan-bad shift-sim clock-report"
+	@echo "flow:     synth floorplan place cts route eco gds image handoff"
+	@echo "sign-off: signoff (the sign-off command and own-checks)"
+	@echo "checks:   flow-ci equiv check-floorplan clock-report shift-sim xcheck check-hold-buffers"
+	@echo "          power-runs check-idle-power, and each check's -bad test"
 
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+
+# =============================================================================
+# Sign-off: the command on the built GDS, then the project's own checks
+# =============================================================================
+
+.PHONY: signoff own-checks
+
+signoff: gds
+	signoff run signoff/sora_pissodes.toml; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-bad \
+		power-runs check-idle-power check-idle-power-bad shift-sim xcheck xcheck-bad \
+		check-floorplan check-floorplan-bad handoff
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/5_final.v

@@ -162,7 +162,7 @@ ci-place: flow-ci
 # Floorplan and scan check, with the bad input that it must reject
 # =============================================================================
 
-.PHONY: check-floorplan check-floorplan-bad clock-report shift-sim equiv
+.PHONY: check-floorplan check-floorplan-bad clock-report clock-report-bad shift-sim
 
 # Checks read the built files as they stand and have none of them as a
 # prerequisite, so that an RTL edit never starts a layout behind a check; a
@@ -201,6 +201,16 @@ clock-report:
 		$(LAYOUT) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 \
 		|| { tail -20 $(LOGS)/clock_report.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/clock_report.txt
+
+# The final tree against a skew target of 0.3 ns, which it must miss
+clock-report-bad:
+	$(call built,$(CLOCK_DB))
+	@if CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report_bad.txt CLOCK_SPEF=$(CLOCK_SPEF) \
+		CLOCK_TARGET_SKEW=0.3 $(LAYOUT) $(ROOT)/scripts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1; then \
+		echo "the clock report passed a skew target that the tree misses"; exit 1; \
+	fi
+	@grep -m1 "skew with derates" $(FLOW_BUILD)/reports/clock_report_bad.txt
+	@echo "the clock report fails a missed target, as it must"
 
 # =============================================================================
 # Scan shift simulation of the layout netlist

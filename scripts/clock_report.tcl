@@ -24,6 +24,11 @@ set target_insertion 3.5
 set target_skew      0.6
 set target_lead      0.1
 
+# A tighter skew target stands in for a bad tree in the check's own test
+if {[info exists ::env(CLOCK_TARGET_SKEW)]} {
+    set target_skew $::env(CLOCK_TARGET_SKEW)
+}
+
 # =============================================================================
 # Clock network of core_clk, from the pad through the test mux
 # =============================================================================
@@ -117,7 +122,12 @@ proc line {text} {
     puts $out $text
     puts $text
 }
+set missed 0
 proc verdict {ok} {
+    global missed
+    if {!$ok} {
+        incr missed
+    }
     expr {$ok ? "met" : "MISSED"}
 }
 
@@ -218,3 +228,8 @@ foreach row $rows {
     }
 }
 close $out
+
+if {$missed} {
+    puts "clock report: $missed figures missed their targets"
+    exit 1
+}
