@@ -44,9 +44,10 @@ tb/sora_tb_runs.svh        one task per run
 
 Each clock runs at its specified period. The core clock takes its period from
 ``+period_ns`` when given. The overrun run sets its own core period, and the
-test-mode phase of the requests run stops ``core_clk`` and ``smp_clk``. The phases below were chosen so that edges of
-``smp_clk`` and ``host_clk`` never coincide, which makes the sample index of a
-reset release exact in every simulator.
+test-mode phase of the requests run stops ``core_clk`` and ``smp_clk``, as
+does the reset_core run while it releases the core hold. The phases below were
+chosen so that edges of ``smp_clk`` and ``host_clk`` never coincide, which
+makes the sample index of a reset release exact in every simulator.
 
 ===========  ===========  ==============  ==========================================
 Clock        Period (ns)  First edge (ns)  Notes
@@ -203,9 +204,13 @@ apart from the one already on the pins, so that the record keeps its 40
 nibbles and ends in status 0xF. The nibbles sent before the hold must match
 the model's record. No other record may appear after it. While the core is
 held, core addresses must be refused with 0x4, LINK_STATUS must read 0x5 and
-``time_mark`` and ``slip_alarm`` must be 0. After the hold is cleared the run
-polls LINK_STATUS until bit 2 clears, and the first request after that, a seed
-write, must be accepted (interface specification, section 9). Every register
+``time_mark`` and ``slip_alarm`` must be 0. The hold is then cleared with
+``core_clk`` and ``smp_clk`` stopped, so that the core reset cannot be released
+in ``core_clk``. LINK_STATUS must still read 0x4 and a TIMEBASE read must be
+refused with 0x4 (interface specification, sections 3.3 and 3.5). Once the
+clocks run again the release takes two core cycles, so the first LINK_STATUS
+read must find bit 2 clear, and the next request, a seed write, must be
+accepted (interface specification, section 9). Every register
 must then hold its reset value, and a channel seeded again must track without
 raising a slip through its first dump.
 

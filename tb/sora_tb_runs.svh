@@ -591,20 +591,6 @@
     end
   endtask
 
-  // Poll LINK_STATUS until the core domain is out of reset
-  task automatic wait_core_ready();
-    logic [31:0] value;
-    int          polls;
-    value = 32'd4;
-    polls = 0;
-    while (value[2] && polls < 20) begin
-      read_reg(REG_LINK_STATUS, value);
-      polls++;
-    end
-    if (value[2])
-      fail("LINK_STATUS bit 2 stayed set after the core hold was cleared");
-  endtask
-
   task automatic check_after_core_reset();
     check_reg(REG_LINK_STATUS, 32'd0, 32'h0000_0007);
     check_reg(REG_CONTROL, 32'h0000_0007);
@@ -677,7 +663,12 @@
     wait_samples(3000);
     expect_access(CMD_WRITE, channel_reg(0, CH_COMMAND), 32'd1, RSP_REFUSED, 32'd0);
 
-    // Release, then a seed write as the first access
+    // Release with core_clk stopped. The core reset cannot end without core
+    // clock edges, so the domain must still read as in reset and be refused.
+    // smp_clk stops as well, so the sample FIFO restarts as a unit.
+    core_running = 1'b0;
+    smp_running  = 1'b0;
+    idle_host(2);
     send_request(CMD_RESET, 12'h000, 32'd0);
     @(posedge host_clk);
     note_sample_release(1'b1);
@@ -685,7 +676,15 @@
     wait_response(response);
     if (response.kind != RSP_RESET || response.data != 32'd0)
       fail($sformatf("release answered %h %h", response.kind, response.data));
-    wait_core_ready();
+    check_reg(REG_LINK_STATUS, 32'h0000_0004, 32'h0000_0007);
+    expect_access(CMD_READ, REG_TIMEBASE, 32'd0, RSP_REFUSED, 32'd0);
+    check_reg(REG_LINK_STATUS, 32'h0000_0004, 32'h0000_0007);
+
+    // Clocks back. The release takes two core edges, so the first
+    // LINK_STATUS read must find bit 2 clear, and the next access is served.
+    core_running = 1'b1;
+    smp_running  = 1'b1;
+    check_reg(REG_LINK_STATUS, 32'd0, 32'h0000_0007);
     write_reg(channel_reg(0, CH_SEED_CODE), 32'h0123_4567);
     check_after_core_reset();
     reseed_after_reset();
