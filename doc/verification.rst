@@ -148,7 +148,12 @@ overrun                core_clk too slow for the samples, every word popped or c
 
 Every satellite of the workload scenario is seeded into its own channel with
 the scenario's gains, and the run lasts the scenario's run length. Every
-expected record must arrive and match. The run then
+expected record must arrive and match. Once every channel has made its first
+dump, the run writes 1 to SLIP_FLAGS. The value is the park command and the
+address has bits 7:4 at 0, as the registers of channel 0 do, so a write that
+was taken as a park of channel 0 would restart its engines from their fresh
+state and its records would no longer match. No slip has occurred by then, so
+the write must change nothing. The run then
 reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
 ``FIGURE loop_latency_cycles`` and ``FIGURE sample_overruns``. The latency must
 be exactly 32 core cycles, as the loop engine's schedule states, and the

@@ -172,6 +172,12 @@
     check_all_states(STATE_TRACKING);
     $display("FIGURE load_from_ns %0d", longint'($realtime));
 
+    // Data 1 is the park value. Written to a global register whose address
+    // bits 7:4 are 0, after channel 0 has left its first dump, it must not
+    // reset that channel's engine state.
+    wait_samples_until(last_start() + epoch_samples(0) + 200);
+    write_reg(REG_SLIP_FLAGS, 32'd1);
+
     wanted = expected_up_to(compare_limit);
     wait_samples_until(longint'(compare_limit) + 2000);
     while (expect_seen_count < wanted && pin_index < longint'(compare_limit) + 40000)
