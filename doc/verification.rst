@@ -384,4 +384,68 @@ of them gated clocks. Any run that must see a record needs 20 epochs, about
 needs the 140 epochs of its late records. The runs passed in the four-state
 simulator as well, with no unknown output after reset, before the overrun run,
 the test-mode timebase check and the exact queue wait were added. These three
-have not been run in the four-state simulator.
+have not been run in the four-state simulator, and neither have the write of 1
+to SLIP_FLAGS in the workload run and the release with stopped clocks in the
+reset_core run.
+
+Those two checks were run in Verilator through the sign-off bench with all
+eleven runs passing and the simulated times above unchanged. Each was also run
+once against a copy of the RTL with the fault that it targets. With a write
+of 1 to any address setting the fresh flags of the channel in address bits
+7:4, the workload run failed with four 100 Hz records and one statistics
+record of channel 0 that the model does not list, in place of the five that it
+expects. With LINK_STATUS bit 2 following the core hold alone, the reset_core
+run failed with LINK_STATUS reading 0x0 while ``core_clk`` was stopped.
+
+===========================
+4. Faults without a check
+===========================
+
+The sign-off mutation run leaves the faults below alive. For each of them no
+sequence of pin activity within the interface specification gives a result
+that differs from the correct design, so no check is added.
+
+========================================  ==========================================  ======================================
+Location                                  Fault                                       Reason
+========================================  ==========================================  ======================================
+``u_dump_queue``, queued bit of channel   the bit is cleared at every cycle in which  channel 4 never dumps again while its
+4                                         channel 4 is not popped                     entry waits in the queue
+``u_smp_sync``, reset input               the sample-domain synchroniser never sees   the capture register is always
+                                          its reset in functional mode                reloaded before it is written
+``u_loop_state``, read enable             read enable also set during writes          every word is registered before the
+                                                                                      job's first write
+``u_dump_queue``, clock gate enable       gate enable held on                         the queue's state and every wait are
+                                                                                      the same with the clock running
+========================================  ==========================================  ======================================
+
+The queued bit only decides whether a dump of a channel whose entry is still
+in the queue is queued again. Two epochs of one channel are at least 10,230
+samples apart, because the code NCO steps at most one P chip per sample. A
+faster second dump needs a park, a SEED_START write and an arm, which take at
+least 48 host cycles of nibbles after the park (about 230 core cycles), and
+the new start must then lie at least 64 samples (about 200 core cycles) ahead.
+An entry waits behind at most the five other channels, and jobs follow every
+30 cycles. The filter FIFO cannot fill in that time, because the filter engine
+takes 58 cycles per 100 Hz sample (Sora-Pissodes design plan, section 1.6), so
+a wait stays near 150 cycles, the QUEUE_WAIT_MAX that the workload reads. With
+every clock taken from ``host_clk`` the same steps still take at least 240
+cycles.
+
+The sample-domain synchroniser resets only the capture register. The capture
+register is reset together with the write side of the sample FIFO, by a sample
+hold or ``rst_n``, and the write side writes nothing before the fourth
+``smp_clk`` edge after its release, by which time the capture register has
+taken the pins at the third (interface specification, section 2.3). Its reset
+value therefore never enters the FIFO.
+
+In a write cycle with the read enable set, the SRAM also loads the written word
+into its output register. The loop engine registers words 0 to 3 in cycles 4
+to 7 of its schedule, and its first write takes place at the edge that ends
+cycle 7 (interface specification, section 7.4), so the output register is
+always reloaded by a read before the engine uses it again.
+
+With the clock gate of the dump queue held on, only the cycle counter keeps
+moving while nothing is pending or queued. A wait is measured from a capture
+to its pop, and the gate is on throughout that time in the correct design as
+well, so QUEUE_WAIT_MAX and the queue order are unchanged. The fault costs
+only clock power.
