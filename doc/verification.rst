@@ -49,13 +49,13 @@ does the reset_core run while it releases the core hold. The phases below were
 chosen so that edges of ``smp_clk`` and ``host_clk`` never coincide, which
 makes the sample index of a reset release exact in every simulator.
 
-===========  ===========  ==============  ==========================================
+===========  ===========  ===============  ==========================================
 Clock        Period (ns)  First edge (ns)  Notes
-===========  ===========  ==============  ==========================================
-core_clk     8.333        4.167           ``+period_ns`` overrides the period
-smp_clk      26.18        14.465          stopped until the run starts the samples
+===========  ===========  ===============  ==========================================
+core_clk     8.333        4.167            ``+period_ns`` overrides the period
+smp_clk      26.18        14.465           stopped until the run starts the samples
 host_clk     40.0         23.1
-===========  ===========  ==============  ==========================================
+===========  ===========  ===============  ==========================================
 
 Host link inputs and sample pins are driven on the falling edge of their clock,
 so the chip samples them half a period later. A request therefore starts in the
@@ -122,26 +122,26 @@ every output must have been reset.
 The runs are listed below with the review findings (Sora-Pissodes design
 review) that each one covers.
 
-=====================  ==================================================================  ====================
-Run                    Checks                                                              Findings
-=====================  ==================================================================  ====================
-workload               every channel tracking, records bit-exact, latency and overrun      DR-1, DR-3, DR-13,
-                       figures, no drop, no late rate write                                DR-15, S-2, S-5
-idle                   samples running with every channel parked, reset values, errors,   DR-8
+=====================  ======================================================================  ====================
+Run                    Checks                                                                  Findings
+=====================  ======================================================================  ====================
+workload               every channel tracking, records bit-exact, latency and overrun          DR-1, DR-3, DR-13,
+                       figures, no drop, no late rate write                                    DR-15, S-2, S-5
+idle                   samples running with every channel parked, reset values, errors,        DR-8
                        PPS, time mark, a quiet window for idle power
-requests               one outstanding request, drops counted, gaps, ready toggling        DR-4
-reset_core             core hold in mid-record, padded record, refusals, first access      DR-5, DR-11, DR-12,
-                                                                                           S-4
-reset_sample           sample hold in mid-traffic, TB stops and resumes, channels kept     DR-5
-reset_link             link reset as records are written, 16-cycle pulse, first nibble     DR-5, DR-12
-reset_por              ``rst_n`` in mid-response, reset values, reseed                     DR-5, DR-11
-record_full            buffer overflow with ``host_tx_ready`` low, then toggling           DR-9, S-3
-epochs_park_reseed     coincident epochs, park with the dump queued, reseed                DR-2, DR-3, DR-10,
-                                                                                           S-6
-seed_idle              one channel seeded from full idle, records bit-exact                DR-1, DR-11, S-2
-slip                   L1 phase step, slip record, alarm and flag clearing                 S-1
+requests               one outstanding request, drops counted, gaps, ready toggling            DR-4
+reset_core             core hold in mid-record, padded record, refusals, first access          DR-5, DR-11, DR-12,
+                                                                                               S-4
+reset_sample           sample hold in mid-traffic, TB stops and resumes, channels kept         DR-5
+reset_link             link reset as records are written, 16-cycle pulse, first nibble         DR-5, DR-12
+reset_por              ``rst_n`` in mid-response, reset values, reseed                         DR-5, DR-11
+record_full            buffer overflow with ``host_tx_ready`` low, then toggling               DR-9, S-3
+epochs_park_reseed     coincident epochs, park with the dump queued, reseed                    DR-2, DR-3, DR-10,
+                                                                                               S-6
+seed_idle              one channel seeded from full idle, records bit-exact                    DR-1, DR-11, S-2
+slip                   L1 phase step, slip record, alarm and flag clearing                     S-1
 overrun                core_clk too slow for the samples, every word popped or counted
-=====================  ==================================================================  ====================
+=====================  ======================================================================  ====================
 
 2.2 workload
 ============
