@@ -51,9 +51,17 @@ if empty:
     sys.exit(1)
 
 # -----------------------------------------------------------------------------
-# Bond pads: one abutting the bond edge of each pad, as instances of the
-# platform's bond pad cell
+# Bond pads: one beside the bond edge of each pad, as instances of the
+# platform's bond pad cell, joined to the pad by a bridge on every metal
 # -----------------------------------------------------------------------------
+
+# The I/O cells carry their pad metal only 3 um into the cell on Metal3 to
+# TopMetal1, so a bond pad that abuts them leaves less than the recommended
+# 7 um of metal where it leaves the pad opening (rule Pad.fR, run r07). The
+# bond pad stands 7 um off the bond edge, and a bridge as wide as its metal
+# fills the gap.
+bridge_um = 7.0
+bridge_layers = [(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
 
 bond_layout = pya.Layout()
 bond_layout.read(os.path.join(platform, "gds", "bondpad_70x70.gds"))
@@ -62,9 +70,12 @@ bond_cell = layout.create_cell("bondpad_70x70")
 bond_cell.copy_tree(bond_source)
 
 pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
-offset = pya.Trans(int(5.0 / layout.dbu), int(-70.0 / layout.dbu))
+offset = pya.Trans(int(5.0 / layout.dbu), int(-(70.0 + bridge_um) / layout.dbu))
+bridge = pya.Box(int(5.0 / layout.dbu), int(-bridge_um / layout.dbu), int(75.0 / layout.dbu), 0)
 for pad in pads:
     top.insert(pya.CellInstArray(bond_cell.cell_index(), pad.trans * offset))
+    for layer, datatype in bridge_layers:
+        top.shapes(layout.layer(layer, datatype)).insert(bridge.transformed(pad.trans))
 print(f"drew {len(pads)} bond pads")
 
 layout.write(gds_file)  # noqa: F821, given by -rd
