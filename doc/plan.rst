@@ -470,6 +470,15 @@ balanced with the flops and are never more than 0.1 ns early, because a larger
 lead would use up the skew window under the derates. The project's clock report
 places each SRAM clock pin and each gated branch against both targets.
 
+On the final layout (run r07, extracted parasitics) the latest sink is 2.744 ns
+from the pad, the skew over 11,864 sinks is 0.595 ns, and no SRAM clock pin is
+more than 0.055 ns ahead of its registers. The earliest sinks are a lockup
+latch of chain 3, ``u_slip_hist0`` and the control registers, at 2.15 to
+2.17 ns, and the latest are lane 0 registers at 2.744 ns. The spread of the
+late arrivals alone is 0.325 ns, against the 0.30 ns planned for the nominal
+spread, and the derates take most of the rest, so the skew target is met with
+5 ps to spare.
+
 ====================
 5. SRAM timing
 ====================

@@ -22,7 +22,15 @@ r02    routed, ECO     +0.667    0    +0.029     not checked  0    1,232,801   S
 r03    routed, ECO     +0.880    0    +0.067     153          0    1,246,491   routed clock tree repair
 r04    routed, ECO     +0.858    0    +0.027     1            0    1,247,868   east macros off the edge
 r05    GDS             +0.858    0    +0.077     0            0    1,241,411   channel mouth blockage
+r06    full sign-off   +0.933    0    -0.064     0            0    1,248,917   SRAM clock on its own clock,
+                                                                               shift hold, diodes, fill
+r07    full sign-off   +0.924    0    +0.078     0            0    1,248,986   bond pad exit bridges
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
+
+From r06 on, WNS and hold are the sign-off command's figures, the worst over
+every corner and both modes. The layout tool's own hold report after routing,
+with both corners in one session, reads about -0.71 ns at SRAM data inputs,
+which neither its repair step nor the sign-off timer finds (run r06).
 
 2. Records
 ==========
@@ -35,6 +43,8 @@ File                       Runs
 ``r01_first_synthesis``    r01: first synthesis, core size, scan shift fault
 ``r02_clock_skew``         r02 and r03: SRAM clock pins and tree skew
 ``r04_east_congestion``    r04 and r05: global routing overflow at the east edge
+``r06_first_signoff``      r06: first full sign-off of the frozen RTL
+``r07_final``              r07: the final layout and its sign-off
 =========================  ====================================================
 
 3. Reproducing a run
