@@ -21,6 +21,7 @@ empty :=
 space := $(empty) $(empty)
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
+.PHONY: equiv
 equiv:
 	$(call built,$(EQUIV_NETLIST))
 	$(call built,$(SYNTH_DIR)/stages)
