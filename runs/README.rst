@@ -25,6 +25,7 @@ r05    GDS             +0.858    0    +0.077     0            0    1,241,411   c
 r06    full sign-off   +0.933    0    -0.064     0            0    1,248,917   SRAM clock on its own clock,
                                                                                shift hold, diodes, fill
 r07    full sign-off   +0.924    0    +0.078     0            0    1,248,986   bond pad exit bridges
+r08    SIGNOFF PASS    +0.924    0    +0.078     0            0    1,248,986   signed off
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -44,7 +45,7 @@ File                       Runs
 ``r02_clock_skew``         r02 and r03: SRAM clock pins and tree skew
 ``r04_east_congestion``    r04 and r05: global routing overflow at the east edge
 ``r06_first_signoff``      r06: first full sign-off of the frozen RTL
-``r07_final``              r07: the final layout and its sign-off
+``r07_final``              r07 and r08: the final layout and its sign-off
 =========================  ====================================================
 
 3. Reproducing a run

@@ -14,7 +14,7 @@ sora_pissodes,hold_slack_ns,0.077559
 sora_pissodes,max_delays_ns,8.333
 sora_pissodes,multicycles,3
 sora_pissodes,period_ns,8.333
-sora_pissodes,power_mw,24.2416
+sora_pissodes,power_mw,24.2403
 sora_pissodes,setup_slack_ns,0.923527
 sora_pissodes,synth_cells,51334
 sora_pissodes,timed_endpoints,74024
