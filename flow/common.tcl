@@ -62,6 +62,20 @@ proc load_stage {db sdc} {
 }
 
 # -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+
+# The extractor fills the database only, so the timer keeps timing without
+# wires until the SPEF is read back. The port nets join pad and bond pad by
+# abutment and carry no routed metal, so they are accepted as open.
+proc extract_wires {name} {
+    global build platform
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
+    write_spef $build/$name.spef
+    read_spef $build/$name.spef
+}
+
+# -----------------------------------------------------------------------------
 # Hooks of the layout tool, kept with the tools
 # -----------------------------------------------------------------------------
 

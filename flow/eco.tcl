@@ -14,10 +14,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 
-# The port nets join pad and bond pad by abutment and carry no routed metal,
-# so the extractor is told to accept them as open.
-set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_wires 5_routed
 report_stage 5_routed
 
 set setup_misses [expr {[sta::worst_slack -max] < 0.0}]
@@ -42,7 +39,7 @@ if {$setup_misses || $hold_misses} {
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/5_final.drc.rpt -verbose 1
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    extract_wires 5_eco
 }
 flow_hook eco
 

@@ -13,8 +13,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # The clock tree repair on extracted wires moves the shift paths' clock
 # arrivals after their hold repair at the tree stage (run r06: scan_in[3]
 # to its first flop, -0.064 ns at the slow corner in sign-off).
-set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_wires 5_shift
 report_stage 5_shift
 
 if {[sta::worst_slack -min] < $eco_hold_margin} {
@@ -27,7 +26,7 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/5_shift.drc.rpt -verbose 1
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    extract_wires 5_shift_eco
     report_stage 5_shift_eco
 }
 save_stage 5_eco_shift

@@ -16,14 +16,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Fill shapes from 1 um up, 0.5 um apart and 0.45 um from wires, reach the
 # 25 % that every 800 um window asks on these layers; the kit's own filler,
-# which keeps wider margins, left the core at 15 %. The port nets join pad
-# and bond pad by abutment and carry no routed metal, so the extractor is
-# told to accept them as open.
-set rules $platform/IHP_rcx_patterns.rules
+# which keeps wider margins, left the core at 15 %.
 density_fill -rules $::env(ROOT)/flow/fill.json
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_wires 5_final
 
 check_antennas -report_file $reports/5_final.antenna.rpt
-write_spef $build/5_final.spef
 report_stage 5_final
 save_stage 5_final
