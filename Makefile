@@ -25,8 +25,11 @@ include scripts/checks.mk
 
 .PHONY: signoff own-checks
 
+# For example --record, to keep the run's figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run signoff/sora_pissodes.toml; status=$$?; \
+	signoff run signoff/sora_pissodes.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
