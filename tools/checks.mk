@@ -7,6 +7,11 @@
 xcheck_simulate = $(SIMULATE) $(SIM_OPTIONS) --threads $(THREADS) -D FUNCTIONAL \
                   --timescale 1ns/1ps --top xcheck_tb -f $(1)
 
+# $(call bench_simulate,FILE_LIST,RUN): one run of the testbench
+bench_simulate  = $(SIMULATE) $(SIM_OPTIONS) --threads $(THREADS) -D FUNCTIONAL \
+                  --timescale 1ns/1ps -I $(ROOT)/tb --top sora_tb -f $(1) \
+                  +test=$(2) +period_ns=8.333
+
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
 # =============================================================================
