@@ -13,7 +13,7 @@ help:
 	@echo "flow:     synth floorplan place cts route eco gds image handoff"
 	@echo "sign-off: signoff (the sign-off command and own-checks)"
 	@echo "checks:   flow-ci equiv check-floorplan clock-report shift-sim xcheck check-hold-buffers"
-	@echo "          power-runs check-idle-power, and each check's -bad test"
+	@echo "          power-runs check-idle-power bench-4state, and each check's -bad test"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -35,5 +35,5 @@ signoff: gds
 
 own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-bad \
 		power-runs check-idle-power check-idle-power-bad shift-sim xcheck xcheck-bad \
-		check-floorplan check-floorplan-bad handoff
+		check-floorplan check-floorplan-bad bench-4state bench-4state-bad handoff
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/5_final.v

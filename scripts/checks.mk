@@ -8,7 +8,8 @@ CHECKS_BUILD := $(BUILD)/checks
 CASES        := $(ROOT)/tests/cases
 
 .PHONY: check-idle-power check-idle-power-bad power-runs \
-        check-hold-buffers check-hold-buffers-bad xcheck xcheck-bad
+        check-hold-buffers check-hold-buffers-bad xcheck xcheck-bad \
+        bench-4state bench-4state-bad
 
 # Each -bad target passes only when its check rejects the bad input
 define expect_failure
@@ -112,3 +113,36 @@ xcheck-bad:
 xcheck-open-pad:
 	$(call xcheck_run,xcheck_open_pad,$(filter-out $(ROOT)/rtl/pad_out.sv,$(RTL_FILES)) $(CASES)/xcheck_pad_out_open.sv)
 	@grep -E '^xcheck pass' $(CHECKS_BUILD)/xcheck_open_pad.log
+
+# =============================================================================
+# Testbench runs in the four-state simulator
+# =============================================================================
+
+BENCH_RUNS ?= workload idle requests reset_core reset_sample reset_link reset_por \
+              epochs_park_reseed seed_idle slip overrun record_full
+BENCH_DESIGN ?= $(RTL_FILES)
+BENCH_DIR    ?= $(CHECKS_BUILD)/bench_4state
+BENCH_TIME   := 3000
+
+# Each run must end with the bench's pass line
+bench-4state:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(BENCH_DESIGN) $(ROOT)/tb/sora_tb.sv > $(BENCH_DIR)/bench.f
+	@status=0; for run in $(BENCH_RUNS); do \
+		timeout $(BENCH_TIME) $(call bench_simulate,$(BENCH_DIR)/bench.f,$$run) > $(BENCH_DIR)/$$run.log 2>&1; \
+		if grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log; then \
+			echo "$$run pass"; \
+		else \
+			echo "$$run FAIL"; grep -m3 -E 'ERROR|BENCH FAIL' $(BENCH_DIR)/$$run.log; status=1; \
+		fi; \
+	done; exit $$status
+
+# The requests run on the design whose output pad is left open
+bench-4state-bad:
+	@if $(MAKE) --no-print-directory bench-4state BENCH_RUNS=requests BENCH_DIR=$(CHECKS_BUILD)/bench_4state_bad \
+		BENCH_DESIGN="$(filter-out $(ROOT)/rtl/pad_out.sv,$(RTL_FILES)) $(CASES)/xcheck_pad_out_open.sv" \
+		> $(CHECKS_BUILD)/bench_4state_bad.log 2>&1; then \
+		cat $(CHECKS_BUILD)/bench_4state_bad.log; echo "the four-state bench passed a design with an open output pad"; exit 1; \
+	fi
+	@grep -m2 -E 'ERROR|FAIL' $(CHECKS_BUILD)/bench_4state_bad.log
+	@echo "the four-state bench rejects the open output pad, as it must"
