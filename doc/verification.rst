@@ -379,14 +379,23 @@ The eleven runs other than record_full take about 56 s together, above the 40 s
 that the sign-off bench allows, and record_full alone takes 36 to 39 s.
 Verilator simulates this design at 1.1 to 1.5 ms per second, and most of that
 time goes to evaluating the triggers of about 170 clock and reset events, most
-of them gated clocks. Any run that must see a record needs 20 epochs, about
-206,000 samples or 4.5 s, the slip case needs 67 epochs and record_full
-needs the 140 epochs of its late records. The runs passed in the four-state
-simulator as well, with no unknown output after reset, before the overrun run,
-the test-mode timebase check and the exact queue wait were added. These three
-have not been run in the four-state simulator, and neither have the write of 1
-to SLIP_FLAGS in the workload run and the release with stopped clocks in the
-reset_core run.
+of them gated clocks. A profile of the reset_core run (Verilator's own
+function profile, with the sign-off bench's options) puts about half of the
+time in that scheduling, a fifth in the lanes and a sixth in the kit's
+behavioural model of the two-port SRAM. Any run that must see a record needs
+20 epochs, about 206,000 samples or 4.5 s, the slip case needs 67 epochs and
+record_full needs the 140 epochs of its late records.
+
+Every run, with all of the checks above, also passes in the four-state
+simulator (``make bench-4state`` at commit 7690f34). There the bench fails an
+unknown value on any output that it judges. The twelve runs took about 8.5
+minutes on four threads, of which record_full took 209 s and workload 95 s.
+The same target fails the requests run on a copy of the design whose output
+pad cell has an open input (``make bench-4state-bad``):
+
+.. code-block:: text
+
+   ERROR 343.1 ns requests: host_tx_valid or host_tx_data unknown
 
 Those two checks were run in Verilator through the sign-off bench with all
 eleven runs passing and the simulated times above unchanged. Each was also run
