@@ -8,7 +8,9 @@ Sora-Pissodes runs
 Each run below took the RTL of its time through the whole flow with
 ``make eco`` (the routed and extracted database ``5_final``). Timing is the
 worst over the slow and fast corners with 5 % derates and the specification's
-uncertainties, on extracted wires. Area is the standard-cell area without
+uncertainties. For r01 to r05 it is the flow's final stage report, which was
+timed without wire parasitics until run r09, so those figures are not on
+extracted wires. Area is the standard-cell area without
 fill. Overflow counts the congested gcell edges that global routing left, and
 DRC the router's markers after detailed routing.
 
@@ -26,12 +28,14 @@ r06    full sign-off   +0.933    0    -0.064     0            0    1,248,917   S
                                                                                shift hold, diodes, fill
 r07    full sign-off   +0.924    0    +0.078     0            0    1,248,986   bond pad exit bridges
 r08    SIGNOFF PASS    +0.924    0    +0.078     0            0    1,248,986   signed off
+r09    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   stages timed on extracted
+                                                                               wires, clean checkout
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
-every corner and both modes. The layout tool's own hold report after routing,
-with both corners in one session, reads about -0.71 ns at SRAM data inputs,
-which neither its repair step nor the sign-off timer finds (run r06).
+every corner and both modes. Up to r08 the routed stages' own reports timed
+the design without wire parasitics and read about -0.71 ns of hold at the SRAM
+data inputs, which the sign-off timer never found (run r09).
 
 2. Records
 ==========
@@ -46,6 +50,8 @@ File                       Runs
 ``r04_east_congestion``    r04 and r05: global routing overflow at the east edge
 ``r06_first_signoff``      r06: first full sign-off of the frozen RTL
 ``r07_final``              r07 and r08: the final layout and its sign-off
+``r09_extracted_wires``    r09: routed stages on extracted wires, sign-off
+                           from a clean checkout
 =========================  ====================================================
 
 3. Reproducing a run

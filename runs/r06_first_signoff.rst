@@ -88,4 +88,5 @@ shows -0.71 ns at SRAM data inputs (the slow Liberty's write hold of about
 1.05 ns), while its repair step finds no violation and the sign-off timer gives
 +0.61 ns on the same pin with its own extraction. The stage summaries of the
 flow therefore show a negative hold figure after routing, and the sign-off
-figure is the one that counts. The difference was not traced further.
+figure is the one that counts. The difference was not traced further here.
+Run r09 traced it to stage timing without wire parasitics.

@@ -102,3 +102,4 @@ pinout                      the pad order of the plan on all four sides
 
 The layout tool's hold report after routing still reads about -0.71 ns at the
 SRAM data inputs (run r06), and the sign-off timer's figure is the one kept.
+Run r09 traced it to stage timing without wire parasitics.
