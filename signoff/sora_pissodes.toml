@@ -190,3 +190,13 @@ top      = "sora_tb"
 files    = ["tb/sora_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=record_full"]
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# No run writes a lane in an empty frame on purpose; the workload opens each
+# lane's clock for a write alone about 39 times, and its records must catch a
+# lane that then takes the held word as a sample.
+[[fault]]
+patch = "tests/faults/s5_write_reprocess.patch"
+fails = "bench:run/test=workload"
