@@ -112,8 +112,8 @@ S-4    A core reset cut off a record on the wire,    serious   The transmitter p
        so the host lost packet framing.                        0xF nibbles to its full length, and
                                                                its status nibble reads 0xF.
 S-5    A lane write during an empty frame opened     serious   Every per-sample update is gated by   workload (bit-exact
-       the lane clock and reprocessed the held                 the sample-valid bit.                 against the model)
-       sample.
+       the lane clock and reprocessed the held                 the sample-valid bit.                 against the model),
+       sample.                                                                                       planted fault
 S-6    A single fresh flag per channel was used up   serious   Each engine has its own fresh flag    epochs_park_reseed
        by the loop engine before the filter engine             per channel.
        saw the channel.
@@ -123,8 +123,11 @@ Every fix is made at the cause of its case. Five of the six cases have a
 directed check: S-1 an L1-only phase step in the slip run, S-2 an arm too close
 to its start in the idle run, S-3 an assertion on the published pointer in the
 record writer, S-4 a core hold in mid-record in reset_core, and S-6 a reseed in
-epochs_park_reseed. No run places a lane write in an empty frame on purpose, so
-S-5 rests on the bit-exact records of the workload run.
+epochs_park_reseed. No run places a lane write in an empty frame on purpose.
+S-5 rests on the bit-exact records of the workload run, in which each lane
+opens its clock 39 times for a write alone, and the sign-off faults check
+plants the case's fault, which the workload run catches (Sora-Pissodes
+verification plan, section 3).
 
 ==================================================
 3. Review of the changes after the specification

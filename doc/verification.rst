@@ -406,6 +406,25 @@ record of channel 0 that the model does not list, in place of the five that it
 expects. With LINK_STATUS bit 2 following the core hold alone, the reset_core
 run failed with LINK_STATUS reading 0x0 while ``core_clk`` was stopped.
 
+No run writes a lane in an empty frame on purpose (specification review case
+S-5). In the workload run each of the two lanes opens its clock 39 times for a
+write alone, with no sample in its pipeline, out of about 1.7 million clocked
+cycles. This count comes from a probe bound into the lane in the four-state
+simulator (``make bench-4state BENCH_RUNS=workload
+'BENCH_DESIGN=$(RTL_FILES) $(ROOT)/tests/faults/lane_write_probe.sv'``).
+The sign-off configuration plants the fault of case S-5 as a ``[[fault]]``: a
+lane that takes the held bus word as a new sample whenever its clock opens for
+a write or a late rate. The sign-off faults check ran it alone and the
+workload run caught it:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 218 s
+   s5_write_reprocess: caught by bench:run/test=workload: BENCH FAIL workload: 17 errors
+
+In the four-state simulator the same fault left none of the 30 records of the
+workload matching the model.
+
 ===========================
 4. Faults without a check
 ===========================

@@ -30,6 +30,7 @@ r07    full sign-off   +0.924    0    +0.078     0            0    1,248,986   b
 r08    SIGNOFF PASS    +0.924    0    +0.078     0            0    1,248,986   signed off
 r09    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   stages timed on extracted
                                                                                wires, clean checkout
+r10    faults only     -         -    -          -            -    -           S-5 planted fault caught
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -51,7 +52,7 @@ File                       Runs
 ``r06_first_signoff``      r06: first full sign-off of the frozen RTL
 ``r07_final``              r07 and r08: the final layout and its sign-off
 ``r09_extracted_wires``    r09: routed stages on extracted wires, sign-off
-                           from a clean checkout
+                           from a clean checkout; r10: a planted fault
 =========================  ====================================================
 
 3. Reproducing a run

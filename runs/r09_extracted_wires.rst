@@ -87,7 +87,26 @@ workload power (mW)                24.24             24.24
 static IR drop                     0.32 %            0.32 %
 =================================  ================  ================
 
-5. Not checked
+5. Planted fault (r10)
+======================
+
+Run r10 added the fault of specification review case S-5 to the sign-off
+configuration, a lane that takes the held bus word as a new sample whenever
+its clock opens for a write or a late rate, and ran the sign-off command's
+faults check alone (``--only faults``) on the commit that adds the entry.
+The workload run caught it:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 218 s
+   s5_write_reprocess: caught by bench:run/test=workload: BENCH FAIL workload: 17 errors
+
+A probe bound into the lane counted, in the workload run in the four-state
+simulator, 39 cycles per lane in which the clock opened for a write alone.
+The full sign-off of r09 ran before the fault entry existed, so it reported
+``faults`` as not applicable.
+
+6. Not checked
 ==============
 
 The clone's sign-off did not compare the locked limits (section 3). The
