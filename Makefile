@@ -11,7 +11,7 @@ all: gds
 
 help:
 	@echo "flow:     synth floorplan place cts route eco gds image handoff"
-	@echo "sign-off: signoff (the sign-off command and own-checks)"
+	@echo "sign-off: signoff (the sign-off command and own-checks), drc-extra-rules"
 	@echo "checks:   flow-ci equiv check-floorplan clock-report shift-sim xcheck check-hold-buffers"
 	@echo "          power-runs check-idle-power bench-4state, and each check's -bad test"
 
@@ -23,7 +23,7 @@ include scripts/checks.mk
 # Sign-off: the command on the built GDS, then the project's own checks
 # =============================================================================
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks drc-extra-rules
 
 # For example --record, to keep the run's figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -37,3 +37,8 @@ own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-
 		power-runs check-idle-power check-idle-power-bad shift-sim xcheck xcheck-bad \
 		check-floorplan check-floorplan-bad bench-4state bench-4state-bad handoff
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/5_final.v
+
+# DRC of the built GDS with the kit's extra rules, which the full sign-off
+# leaves out at this size; over an hour on one core
+drc-extra-rules: gds
+	signoff run signoff/sora_pissodes.extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules $(SIGNOFF_FLAGS)
