@@ -20,6 +20,41 @@
     else fail("slip_alarm or time_mark unknown");
 
   // ==========================================================================
+  // First time_mark after a core reset
+  // ==========================================================================
+
+  // The TB 0 word is written one sample period after it is on the pins. Its
+  // write pointer takes at most two core cycles to cross, the pop waits at
+  // most three for the end of a frame, and the registered mark moves one
+  // cycle after the pop, so the rise comes within one sample and six core
+  // periods of TB 0 reaching the pins.
+  logic   first_mark_due = 1'b0;
+  real    first_mark_min = 0.0;
+  real    first_mark_max = 0.0;
+
+  function automatic void expect_first_mark(real sample_ns, real core_ns);
+    if (time_mark !== 1'b0)
+      fail($sformatf("time_mark is %b as the core leaves reset", time_mark));
+    first_mark_due = 1'b1;
+    first_mark_min = sample_ns;
+    first_mark_max = sample_ns + 6.0 * core_ns;
+  endfunction
+
+  function automatic void check_first_mark();
+    first_mark_due = 1'b0;
+    if (tb_zero_ns < 0.0)
+      fail("time_mark rose after the core reset before the TB 0 word reached the pins");
+    else if ($realtime <= tb_zero_ns + first_mark_min)
+      fail($sformatf("time_mark rose %0.1f ns after TB 0 reached the pins, before the word was written",
+                     $realtime - tb_zero_ns));
+    else if ($realtime > tb_zero_ns + first_mark_max)
+      fail($sformatf("time_mark rose %0.1f ns after TB 0 reached the pins, the limit is %0.1f ns",
+                     $realtime - tb_zero_ns, first_mark_max));
+    else
+      note($sformatf("time_mark rose %0.1f ns after TB 0 reached the pins", $realtime - tb_zero_ns));
+  endfunction
+
+  // ==========================================================================
   // Output watchers
   // ==========================================================================
 
@@ -44,6 +79,11 @@
       alarm_reported = 1'b1;
       fail("slip_alarm raised where no slip may be seen");
     end
+    if (first_mark_due && tb_zero_ns >= 0.0 && $realtime > tb_zero_ns + first_mark_max) begin
+      first_mark_due = 1'b0;
+      fail($sformatf("time_mark still %b %0.1f ns after TB 0 reached the pins, the limit is %0.1f ns",
+                     time_mark, $realtime - tb_zero_ns, first_mark_max));
+    end
   end
 
   // ==========================================================================
@@ -54,8 +94,11 @@
   real    mark_fall [$];
 
   always @(posedge time_mark)
-    if (outputs_defined)
+    if (outputs_defined) begin
       mark_rise.push_back($realtime);
+      if (first_mark_due)
+        check_first_mark();
+    end
 
   always @(negedge time_mark)
     if (outputs_defined)

@@ -25,6 +25,13 @@
       channels = int'(id[7:0]);
   endtask
 
+  // A core reset or rst_n restarts TB and holds time_mark at 0 until the
+  // TB 0 word is popped
+  function automatic void note_core_release();
+    note_sample_release(1'b1);
+    expect_first_mark(SAMPLE_NS, 2.0 * core_half);
+  endfunction
+
   // rst_n starts high and falls after a few cycles, so that every
   // asynchronous reset in the design, synchronised ones included, sees an edge.
   task automatic power_on(logic samples_running);
@@ -37,7 +44,7 @@
     outputs_defined = 1'b1;
     #7.3;
     rst_n = 1'b1;
-    note_sample_release(1'b1);
+    note_core_release();
     repeat (4) @(negedge host_clk);
     link_live = 1'b1;
     read_channels();
@@ -531,7 +538,14 @@
     smp_running  = 1'b0;
     test_mode    = 1'b1;
     idle_host(4);
-    rst_n = 1'b1;
+
+    // The synchronisers are bypassed and the sample domain runs on host_clk,
+    // so the TB 0 word is on the pins at the first host_clk edge.
+    rst_n      = 1'b1;
+    tb_zero_ns = -1.0;
+    expect_first_mark(HOST_NS, HOST_NS);
+    @(posedge host_clk);
+    tb_zero_ns = $realtime;
     idle_host(4);
     link_live = 1'b1;
     check_reg(REG_LINK_ID, LINK_ID_VALUE);
@@ -551,6 +565,7 @@
     smp_running  = 1'b1;
     idle_host(4);
     rst_n = 1'b1;
+    note_core_release();
     idle_host(4);
     check_reg(REG_CONTROL, 32'd7, 32'h0000_0007);
   endtask
@@ -677,7 +692,7 @@
     idle_host(2);
     send_request(CMD_RESET, 12'h000, 32'd0);
     @(posedge host_clk);
-    note_sample_release(1'b1);
+    note_core_release();
     @(negedge host_clk);
     wait_response(response);
     if (response.kind != RSP_RESET || response.data != 32'd0)
@@ -860,7 +875,7 @@
       fail($sformatf("%0d packets cut by rst_n, expected one", cut_packets));
     #11.3;
     rst_n = 1'b1;
-    note_sample_release(1'b1);
+    note_core_release();
     records_allowed = 1'b0;
 
     // First nibble in the third host_clk edge after rst_n rises

@@ -14,6 +14,7 @@
   longint pin_index        = -1;
   longint pin_captured     = -1;
   longint tb_base          = 0;
+  real    tb_zero_ns       = -1.0;
 
   // TB 0 is the word on the pins at the third rising edge after the raw
   // sample reset is released.
@@ -21,6 +22,8 @@
     release_counting = 1'b1;
     release_edges    = 0;
     tb_restart       = restarts_timebase;
+    if (restarts_timebase)
+      tb_zero_ns = -1.0;
   endfunction
 
   always @(posedge smp_clk) begin
@@ -29,8 +32,10 @@
       release_edges++;
       if (release_edges == 3) begin
         release_counting = 1'b0;
-        if (tb_restart)
-          tb_base = pin_index;
+        if (tb_restart) begin
+          tb_base    = pin_index;
+          tb_zero_ns = $realtime;
+        end
         tb_restart = 1'b0;
       end
     end
