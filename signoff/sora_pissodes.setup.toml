@@ -197,3 +197,9 @@ plusargs = ["+test=record_full"]
 [[fault]]
 patch = "tests/faults/s5_write_reprocess.patch"
 fails = "bench:run/test=workload"
+
+# A mark that follows its count in every cycle differs only before the first
+# pop after a core reset or a MARK_PERIOD write. reset_core times the former.
+[[fault]]
+patch = "tests/faults/mark_before_pop.patch"
+fails = "bench:run/test=reset_core"
