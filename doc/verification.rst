@@ -219,6 +219,17 @@ accepted (interface specification, section 9). Every register
 must then hold its reset value, and a channel seeded again must track without
 raising a slip through its first dump.
 
+In every run, after each release of ``rst_n`` or the core hold, ``time_mark``
+must stay 0 until the TB 0 word has been written into the sample FIFO, one
+sample period after it reaches the pins. With MARK_PERIOD at its reset value it
+must then rise within one sample and six core periods of TB 0 at the pins. The
+bound allows two core cycles for the write pointer's synchroniser, three for
+the end of a frame and one for the registered output. For the release in test
+mode in the requests run, both periods are those of ``host_clk`` and TB 0 is on
+the pins at the first ``host_clk`` edge. The planted fault
+``mark_before_pop``, a mark that follows its count in every cycle, fails this
+run at its first release.
+
 2.6 reset_sample
 ================
 
