@@ -69,6 +69,23 @@ bond_source = bond_layout.cell("bondpad_70x70")
 bond_cell = layout.create_cell("bondpad_70x70")
 bond_cell.copy_tree(bond_source)
 
+# The platform's bond pad joins TopMetal2 to TopMetal1 through TopVia2 under
+# its passivation opening, where bonding can crack them (kit rule Pad.kR,
+# run r12). Those vias are taken out, and two rows of TopVia2 in the bridge,
+# outside the opening, join the two top metals instead.
+top_via = layout.layer(133, 0)
+for index in [bond_cell.cell_index()] + list(bond_cell.called_cells()):
+    layout.cell(index).shapes(top_via).clear()
+
+via_um = 0.9
+via_pitch_um = 2.0
+bridge_vias = []
+for row_um in (-5.5, -3.5):
+    for column in range(34):
+        x_um = 7.0 + column * via_pitch_um
+        bridge_vias.append(pya.DBox(x_um - via_um / 2, row_um - via_um / 2,
+                                    x_um + via_um / 2, row_um + via_um / 2).to_itype(layout.dbu))
+
 pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
 offset = pya.Trans(int(5.0 / layout.dbu), int(-(70.0 + bridge_um) / layout.dbu))
 bridge = pya.Box(int(5.0 / layout.dbu), int(-bridge_um / layout.dbu), int(75.0 / layout.dbu), 0)
@@ -76,7 +93,9 @@ for pad in pads:
     top.insert(pya.CellInstArray(bond_cell.cell_index(), pad.trans * offset))
     for layer, datatype in bridge_layers:
         top.shapes(layout.layer(layer, datatype)).insert(bridge.transformed(pad.trans))
-print(f"drew {len(pads)} bond pads")
+    for via in bridge_vias:
+        top.shapes(top_via).insert(via.transformed(pad.trans))
+print(f"drew {len(pads)} bond pads, {len(bridge_vias)} bridge vias each")
 
 layout.write(gds_file)  # noqa: F821, given by -rd
 print(f"merged {def_file} into {gds_file}, top cell {top.name}")  # noqa: F821
