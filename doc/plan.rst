@@ -691,6 +691,12 @@ ring on the same layers. The core ring joins the core supply pads on all four
 sides. Signals route on Metal1 to Metal5 only. Fill and the seal ring are added
 to the GDS, and the density rules are checked.
 
+Each bond pad stands 7 um off its I/O cell and is joined to it by a bridge on
+Metal2 to TopMetal2, which keeps the kit's recommended 7 um of metal where the
+pad leaves its passivation opening. The bond pad's TopVia2 lie in the bridge,
+two rows of 34, and none lies under the opening, where bonding can crack
+them (kit rule Pad.kR).
+
 7.2 Idle power
 ==============
 
