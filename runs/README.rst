@@ -31,6 +31,12 @@ r08    SIGNOFF PASS    +0.924    0    +0.078     0            0    1,248,986   s
 r09    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   stages timed on extracted
                                                                                wires, clean checkout
 r10    faults only     -         -    -          -            -    -           S-5 planted fault caught
+r11    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   locked limits compared,
+                                                                               planted fault in the run
+r12    extra DRC       -         -    -          -            -    -           TopVia2 under bond pads
+r13    function only   -         -    -          -            -    -           time_mark after reset
+r14    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   bond pad vias, extra rules
+                                                                               pass, signed off
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -53,6 +59,8 @@ File                       Runs
 ``r07_final``              r07 and r08: the final layout and its sign-off
 ``r09_extracted_wires``    r09: routed stages on extracted wires, sign-off
                            from a clean checkout; r10: a planted fault
+``r11_bond_pad_vias``      r11 to r14: sign-off with the locked limits, the
+                           kit's extra DRC rules, bond pad vias, time_mark
 =========================  ====================================================
 
 3. Reproducing a run
