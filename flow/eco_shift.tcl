@@ -4,7 +4,7 @@
 
 source $::env(ROOT)/flow/common.tcl
 
-load_stage $build/5_eco.odb $::env(ROOT)/constraints/shift.sdc
+load_stage $build/5_skew.odb $::env(ROOT)/constraints/shift.sdc
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -79,8 +79,11 @@ $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(FLOW_COMMON) $(ROOT)/flow/r
 	$(call layout,$(ROOT)/flow/route.tcl,4_route)
 
 $(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
-		$(addprefix $(ROOT)/flow/,eco.tcl eco_shift.tcl finish.tcl fill.json)
+		$(addprefix $(ROOT)/flow/,eco.tcl branch_measure.tcl branch_delay.tcl eco_shift.tcl finish.tcl fill.json)
 	$(call layout,$(ROOT)/flow/eco.tcl,5_eco)
+	$(call layout,$(ROOT)/flow/branch_measure.tcl,5_branch_measure)
+	@cat $(FLOW_BUILD)/reports/branch_delay.txt
+	$(call layout,$(ROOT)/flow/branch_delay.tcl,5_skew)
 	$(call layout,$(ROOT)/flow/eco_shift.tcl,5_eco_shift)
 	$(call layout,$(ROOT)/flow/finish.tcl,5_final)
 

@@ -153,6 +153,19 @@ set cts_root_buffer    sg13g2_buf_16
 set hold_margin        0.1
 set eco_hold_margin    0.03
 
+# A gated branch whose earliest sink leads the earliest ungated sink by more
+# than branch_lead_min gets one buffer behind its gate: the first cell of
+# branch_delay_cells whose largest late delay, given beside it, keeps the
+# branch's latest sink within the latest of the tree (branch_measure.tcl). On
+# the routed tree of run r14, with wires estimated from placement, sg13g2_buf_1
+# added 0.085 to 0.094 ns early and 0.091 to 0.106 ns late at the slow corner,
+# and sg13g2_buf_2 0.066 early and 0.071 late.
+# The database's metal fill, which comes later, moved the ungated registers
+# 0.054 ns later and the 6 registers of the slip flags' gate only 0.033 ns
+# (run r15), so a branch within 0.01 ns of the floor counts as leading.
+set branch_lead_min    -0.01
+set branch_delay_cells {sg13g2_buf_1 0.11 sg13g2_buf_2 0.08}
+
 # =============================================================================
 # Routing and finishing
 # =============================================================================

@@ -1,0 +1,124 @@
+# =============================================================================
+# branch_measure.tcl : gated branches of core_clk that arrive early
+# =============================================================================
+
+# The tree builder balances the sinks below each clock gate among themselves,
+# and the gates as sinks of the tree above them, but a small branch below a
+# gate still reaches its registers sooner than the rest (run r14: the slip
+# test's branch at 2.149 ns early against 2.218 ns for the ungated registers,
+# which leaves the skew target 5 ps). A gated branch whose earliest sink comes
+# before the earliest ungated sink spends skew that no data path asks for, and
+# one buffer behind its gate takes that lead away. This session measures the
+# routed tree at the slow corner alone, with the derates of the constraints,
+# and lists the gates that get such a buffer, each with its cell;
+# branch_delay.tcl inserts them.
+
+source $::env(ROOT)/flow/common.tcl
+
+read_physical
+define_corners slow
+read_libraries slow
+read_db $build/5_eco.odb
+read_sdc $::env(ROOT)/constraints/func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+extract_wires 5_eco_measure
+
+set block [ord::get_db_block]
+
+# Sinks below a net, each with the clock gate above it, through the buffers
+# and inverters of the tree and the test clock mux
+proc branch_sinks {net gate} {
+    global sinks
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            if {$pin ne "CLK"} continue
+            set output [[$inst findITerm GCLK] getNet]
+            if {$output ne "NULL"} {
+                branch_sinks $output [$inst getName]
+            }
+        } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} $master] || [string match sg13g2_clk* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    branch_sinks [$out getNet] $gate
+                }
+            }
+        } elseif {$pin in {CLK A_CLK B_CLK GATE_N}} {
+            lappend sinks [list "[$inst getName]/$pin" $gate]
+        }
+    }
+}
+
+set pad_net [$block findNet core_clk]
+set pad "NULL"
+foreach iterm [$pad_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+        set pad [$iterm getInst]
+    }
+}
+if {$pad eq "NULL"} {
+    error "branch measure: no pad cell on core_clk"
+}
+set sinks {}
+branch_sinks [[$pad findITerm p2c] getNet] ""
+
+# Earliest early and latest late arrival of each branch; "" is the ungated part
+set early [dict create]
+set late  [dict create]
+foreach sink $sinks {
+    lassign $sink pin gate
+    set e [get_property [get_pins $pin] arrival_min_rise]
+    set l [get_property [get_pins $pin] arrival_max_rise]
+    if {$e in {"" INF -INF} || $l in {"" INF -INF}} {
+        error "branch measure: no arrival at $pin"
+    }
+    if {![dict exists $early $gate] || $e < [dict get $early $gate]} {
+        dict set early $gate $e
+    }
+    if {![dict exists $late $gate] || $l > [dict get $late $gate]} {
+        dict set late $gate $l
+    }
+}
+if {![dict exists $early ""]} {
+    error "branch measure: the tree has no ungated sink"
+}
+set floor  [dict get $early ""]
+set latest [tcl::mathfunc::max {*}[dict values $late]]
+
+# A gate is listed where its branch leads the floor by more than
+# branch_lead_min, with the first cell whose largest delay keeps the
+# branch's latest sink within the latest of the tree.
+set out [open $reports/branch_delay.txt w]
+puts $out [format "core_clk branches at the slow corner with derates: %d sinks, earliest ungated %.3f ns, latest %.3f ns" \
+    [llength $sinks] $floor $latest]
+puts $out [format "%-64s %8s %8s %8s %s" gate early late lead buffer]
+set listed {}
+foreach gate [lsort [dict keys $early]] {
+    if {$gate eq ""} continue
+    set lead [expr {$floor - [dict get $early $gate]}]
+    set room [expr {$latest - [dict get $late $gate]}]
+    set choice none
+    if {$lead > $branch_lead_min} {
+        foreach {cell delay} $branch_delay_cells {
+            if {$delay < $room} {
+                lappend listed [list $gate $cell]
+                set choice $cell
+                break
+            }
+        }
+    }
+    if {$lead > $branch_lead_min - 0.05} {
+        puts $out [format "%-64s %8.3f %8.3f %8.3f %s" $gate [dict get $early $gate] [dict get $late $gate] $lead $choice]
+    }
+}
+close $out
+
+set out [open $build/branch_delay.list w]
+puts $out $listed
+close $out
+puts "branch measure: [llength $listed] gates get a delay buffer"
