@@ -470,14 +470,37 @@ balanced with the flops and are never more than 0.1 ns early, because a larger
 lead would use up the skew window under the derates. The project's clock report
 places each SRAM clock pin and each gated branch against both targets.
 
-On the final layout (run r07, extracted parasitics) the latest sink is 2.744 ns
-from the pad, the skew over 11,864 sinks is 0.595 ns, and no SRAM clock pin is
-more than 0.055 ns ahead of its registers. The earliest sinks are a lockup
-latch of chain 3, ``u_slip_hist0`` and the control registers, at 2.15 to
-2.17 ns, and the latest are lane 0 registers at 2.744 ns. The spread of the
-late arrivals alone is 0.325 ns, against the 0.30 ns planned for the nominal
-spread, and the derates take most of the rest, so the skew target is met with
-5 ps to spare.
+On the layout of runs r07 to r14 (extracted parasitics) the latest sink was
+2.744 ns from the pad and the skew over 11,864 sinks 0.595 ns, 5 ps inside the
+target. The earliest sinks were the slip test's branch (a lockup latch of
+chain 3, ``u_slip_hist0`` and its registers, from 2.149 ns) and the control
+registers at 2.172 ns, against 2.218 ns for the earliest register on no clock
+gate. The tree builder balances the registers below each clock gate among
+themselves, and the gates as sinks of the tree above them, but not the
+branches below different gates against each other and against the ungated
+registers.
+
+The routed database therefore gets one buffer behind each clock gate whose
+branch reaches its first register before the first ungated register does, or
+within 0.01 ns of it. The lead is measured at the slow corner alone with the
+derates, after the routed tree repair and before the shift hold repair, and
+the cell is the first of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` whose delay
+keeps the branch's latest sink within the latest of the tree. The database's
+metal fill, which comes after, moved the ungated registers 0.054 ns later and
+the slip flags' registers only 0.033 ns, hence the 0.01 ns. The settings
+and the measured leads stand in ``flow/settings.tcl`` and the stage's report
+``branch_delay.txt``.
+
+On the final layout (run r16) four gates have such a buffer: those of the slip
+test, the loop engine, the control registers and the slip flags. The latest
+sink is still 2.744 ns from the pad, the skew is 0.526 ns, and no SRAM clock
+pin is more than 0.052 ns ahead of its registers. The earliest sinks are now
+ungated registers of the sample bus at 2.218 ns, and the latest are lane 0
+registers. The spread of the late arrivals alone is 0.260 ns, against the 0.30
+ns planned for the nominal spread, and the derates take most of the rest, so
+the skew target is met with 74 ps to spare. Only a shorter path to the lane 0
+registers, or a later one to the ungated registers beside the root, would gain
+more.
 
 ====================
 5. SRAM timing

@@ -37,6 +37,10 @@ r12    extra DRC       -         -    -          -            -    -           T
 r13    function only   -         -    -          -            -    -           time_mark after reset
 r14    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,654   bond pad vias, extra rules
                                                                                pass, signed off
+r15    ECO trial       -         -    -          -            0    1,249,706   clock gate branch buffers,
+                                                                               skew 0.526 ns
+r16    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   branch buffers signed off,
+                                                                               extra rules pass
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -61,6 +65,8 @@ File                       Runs
                            from a clean checkout; r10: a planted fault
 ``r11_bond_pad_vias``      r11 to r14: sign-off with the locked limits, the
                            kit's extra DRC rules, bond pad vias, time_mark
+``r15_branch_delay``      r15 and r16: a buffer behind the clock gates of
+                           early branches, skew from 0.595 to 0.526 ns
 =========================  ====================================================
 
 3. Reproducing a run
