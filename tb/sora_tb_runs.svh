@@ -1162,6 +1162,85 @@
   // seed_idle: one channel seeded from full idle
   // ==========================================================================
 
+  // The lane holds the code state one sample behind the generator and
+  // correlates with history tap 3, so channel 0 dumps 5 samples after the
+  // generator's epoch.
+  localparam int DUMP_OFFSET = 5;
+  localparam int DUMP_MARGIN = 8;
+
+  // One edge every 18 sample periods gives about 56 core cycles between pops,
+  // enough for the dump sample's pipeline and the rate writes at t = 29 to 31.
+  localparam int ISOLATION_GAP = 18;
+
+  int sparse_dumps = 0;
+
+  function automatic void extend_watchdog(real stopped_from);
+    watchdog_ns += $realtime - stopped_from;
+  endfunction
+
+  // Sparse samples around each predicted dump of channel 0, so that its rate
+  // writes reach the lane in empty frames
+  task automatic isolate_dumps(longint last_sample);
+    longint dump;
+    int     seen;
+    real    stopped;
+
+    while (1'b1) begin
+      seen = epochs[0];
+      dump = (seen == 0) ? epoch_samples(0) - 1 : epoch_index[0] + epoch_samples(0);
+      dump += DUMP_OFFSET;
+      if (dump + DUMP_MARGIN > last_sample)
+        return;
+      wait_samples_until(dump - DUMP_MARGIN);
+
+      while (pin_index <= dump + DUMP_MARGIN) begin
+        @(posedge smp_clk);
+        smp_running = 1'b0;
+        stopped = $realtime;
+        // Raised between two ticks of the clock's 13.09 ns grid, so that the
+        // next rising edge keeps its phase
+        @(negedge smp_clk);
+        #(real'(ISOLATION_GAP - 1) * SAMPLE_NS + 6.5);
+        smp_running = 1'b1;
+        extend_watchdog(stopped + SAMPLE_NS);
+      end
+
+      if (epochs[0] == seen) begin
+        fail($sformatf("no epoch of satellite 0 by sample %0d, predicted at %0d", pin_index, dump - DUMP_OFFSET));
+        return;
+      end
+      sparse_dumps++;
+    end
+  endtask
+
+  // With smp_clk stopped the FIFO drains and every frame is empty. Channel 1
+  // shares lane 0 with channel 0, and its arm and park are lane writes.
+  task automatic write_lane_stopped(int generation);
+    logic [31:0] timebase;
+    real         stopped;
+
+    smp_running = 1'b0;
+    stopped = $realtime;
+    idle_host(50);
+
+    // Every captured word popped
+    read_reg(REG_TIMEBASE, timebase);
+    if (longint'(timebase) != pin_captured - tb_base - 1)
+      fail($sformatf("TIMEBASE %0d with smp_clk stopped, the last word written has TB %0d",
+                     timebase, pin_captured - tb_base - 1));
+
+    // Arm and park channel 1
+    seed_channel(1, sat_word(0, 15), sat_word(0, 16), sat_word(0, 17), sat_word(0, 12), sat_word(0, 13),
+                 sat_word(0, 14), timebase + 32'd50000);
+    check_status(1, STATE_ARMED, 32'(generation));
+    write_reg(channel_reg(1, CH_COMMAND), 32'd1);
+    check_status(1, STATE_PARKED, 32'(generation + 1));
+    check_status(0, STATE_TRACKING, 32'd0);
+
+    smp_running = 1'b1;
+    extend_watchdog(stopped);
+  endtask
+
   task automatic run_seed_idle();
     power_on(1'b0);
     if (!(load_scenario("seed_idle") && load_expected("seed_idle")))
@@ -1184,9 +1263,25 @@
     wait_samples_until(last_start() + 16);
     check_all_states(STATE_TRACKING);
 
+    // Lane writes in empty frames: rate writes of isolated dumps, and host
+    // writes half an epoch before the first, eleventh and twentieth dumps
+    fork
+      isolate_dumps(longint'(compare_limit) + tb_base);
+    join_none
+    wait_samples_until(tb_base + epoch_samples(0) / 2);
+    write_lane_stopped(0);
+    wait_samples_until(tb_base + epoch_samples(0) * 21 / 2);
+    write_lane_stopped(1);
+    wait_samples_until(tb_base + epoch_samples(0) * 39 / 2);
+    write_lane_stopped(2);
+
     wait_samples_until(longint'(compare_limit) + 2000);
     while (expect_seen_count < expected_up_to(compare_limit) && pin_index < longint'(compare_limit) + 20000)
       @(negedge host_clk);
+    note($sformatf("%0d dumps of channel 0 with sparse samples", sparse_dumps));
+    if (sparse_dumps < 5)
+      fail($sformatf("only %0d dumps of channel 0 with sparse samples", sparse_dumps));
+    check_status(1, STATE_PARKED, 32'd3);
     check_reg(REG_RECORD_DROPS, 32'd0, 32'h0000_FFFF);
     check_reg(REG_LATE_RATES, 32'd0, 32'h0000_FFFF);
     compare_summary();
