@@ -45,7 +45,9 @@ tb/sora_tb_runs.svh        one task per run
 Each clock runs at its specified period. The core clock takes its period from
 ``+period_ns`` when given. The overrun run sets its own core period, and the
 test-mode phase of the requests run stops ``core_clk`` and ``smp_clk``, as
-does the reset_core run while it releases the core hold. The phases below were
+does the reset_core run while it releases the core hold. The seed_idle run
+stops ``smp_clk`` alone for its lane writes in empty frames, and the clock
+restarts on its own phase grid. The phases below were
 chosen so that edges of ``smp_clk`` and ``host_clk`` never coincide, which
 makes the sample index of a reset release exact in every simulator.
 
@@ -138,7 +140,8 @@ reset_por              ``rst_n`` in mid-response, reset values, reseed          
 record_full            buffer overflow with ``host_tx_ready`` low, then toggling               DR-9, S-3
 epochs_park_reseed     coincident epochs, park with the dump queued, reseed                    DR-2, DR-3, DR-10,
                                                                                                S-6
-seed_idle              one channel seeded from full idle, records bit-exact                    DR-1, DR-11, S-2
+seed_idle              one channel seeded from full idle, records bit-exact, lane writes in    DR-1, DR-11, S-2,
+                       empty frames                                                            S-5
 slip                   L1 phase step, slip record, alarm and flag clearing                     S-1
 overrun                core_clk too slow for the samples, every word popped or counted
 =====================  ======================================================================  ====================
@@ -321,6 +324,36 @@ every lane gated, so the seed reaches the lane through its staging register.
 The channel must then be armed, tracking from its start sample, and its record
 must match the model.
 
+While channel 0 tracks, the run also writes lane 0 in empty frames. In such a
+cycle the lane clock opens for the write alone, and the channel must not
+process the held bus word again (interface specification, section 6.3). Two
+kinds of write are placed there:
+
+* Host writes. Half an epoch before the first, eleventh and twentieth dumps of
+  channel 0, ``smp_clk`` is stopped for 50 host cycles, so that the sample FIFO
+  drains and every frame is empty. TIMEBASE must then read exactly the TB of
+  the last word written into the FIFO. Channel 1, which shares lane 0 with
+  channel 0, is seeded with a SEED_START 50,000 samples ahead, armed and parked
+  again. It must read armed and then parked with its generation stepped, and
+  channel 0 must still read tracking. The samples then resume. Channel 1 never
+  reaches its start sample, so the model's records stay valid, and at the end
+  it must read parked with generation 3.
+* Rate writes. The loop engine writes the three rates to the lane 29 to 31
+  core cycles after a dump (interface specification, section 7.4). The
+  testbench predicts each dump of channel 0 from the epochs of its own code
+  generator. The lane holds the code state one sample behind the generator and
+  correlates with history tap 3, so the dump falls 5 samples after the
+  generator's epoch. From 8 samples before to 8 samples after each predicted
+  dump, every rising ``smp_clk`` edge is followed by a stop, and the next edge
+  comes 18 sample periods later. One word then enters the FIFO every 471 ns
+  (about 56 core cycles), so the rate writes of the dump reach an idle lane in
+  empty frames. This is done for all 21 dumps within the run length, and the
+  run fails if fewer than 5 were treated.
+
+The records are indexed by TB and the generator keeps its phase grid while the
+clock is stopped, so the stops change no record. The stopped time is added to
+the watchdog. LATE_RATES and RECORD_DROPS must read 0 at the end.
+
 2.12 slip
 =========
 
@@ -424,12 +457,31 @@ record of channel 0 that the model does not list, in place of the five that it
 expects. With LINK_STATUS bit 2 following the core hold alone, the reset_core
 run failed with LINK_STATUS reading 0x0 while ``core_clk`` was stopped.
 
-No run writes a lane in an empty frame on purpose (specification review case
-S-5). In the workload run each of the two lanes opens its clock 39 times for a
-write alone, with no sample in its pipeline, out of about 1.7 million clocked
-cycles. This count comes from a probe bound into the lane in the four-state
-simulator (``make bench-4state BENCH_RUNS=workload
-'BENCH_DESIGN=$(RTL_FILES) $(ROOT)/tests/faults/lane_write_probe.sv'``).
+The seed_idle run writes lane 0 in empty frames on purpose (specification
+review case S-5, section 2.11). A probe bound into the lane counts the cycles
+in which the lane clock opens for a write alone, with no sample in its
+pipeline. The counts below come from the four-state simulator on the seed_idle
+run, with the bench before and after that step (``make bench-4state
+BENCH_RUNS=seed_idle 'BENCH_DESIGN=$(RTL_FILES)
+$(ROOT)/tests/faults/lane_write_probe.sv'``). Lane 1 holds only parked
+channels in this run, and its clock never opened.
+
+=================  ==================  =================
+seed_idle bench    Lane 0 clock opens  For a write alone
+=================  ==================  =================
+before the step    676,369             14
+with the step      676,936             118
+=================  ==================  =================
+
+The same probe on the workload run counts 39 openings for a write alone in
+each lane, out of about 1.7 million clocked cycles, none of them placed on
+purpose.
+
+The step came after run r16. It lengthens seed_idle from 5.83 to 6.04 ms
+simulated. In the sign-off command's bench check with the step
+(``signoff run signoff/sora_pissodes.toml --only bench -j 6``) all eleven runs
+passed in 130 s, seed_idle took 13.4 s, and ``smp_clk`` was still reported
+applied at 26.18 ns.
 The sign-off configuration plants the fault of case S-5 as a ``[[fault]]``: a
 lane that takes the held bus word as a new sample whenever its clock opens for
 a write or a late rate. The sign-off faults check ran it alone and the
@@ -442,6 +494,21 @@ workload run caught it:
 
 In the four-state simulator the same fault left none of the 30 records of the
 workload matching the model.
+
+With the fault applied to a copy of the RTL, the seed_idle run with the step
+fails in Verilator and in the four-state simulator alike, because channel 0
+has stepped its code too often and makes its record at TB 206,422 in place of
+206,448:
+
+.. code-block:: text
+
+   ERROR 5613303.1 ns seed_idle: record not in the expected list: 80000000 00032656 00000000 00000000 160d8830
+   ERROR 6507923.1 ns seed_idle: expected record channel 0 type 8 sequence 0 time 206448 never arrived
+   BENCH FAIL seed_idle: 2 errors
+
+Without the step, seed_idle passed with the fault in both simulators. The
+sign-off faults check still names the workload run for this fault and was not
+run again.
 
 ===========================
 4. Faults without a check
