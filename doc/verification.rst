@@ -478,10 +478,12 @@ each lane, out of about 1.7 million clocked cycles, none of them placed on
 purpose.
 
 The step came after run r16. It lengthens seed_idle from 5.83 to 6.04 ms
-simulated. In the sign-off command's bench check with the step
+simulated. In two bench checks of the sign-off command with the step
 (``signoff run signoff/sora_pissodes.toml --only bench -j 6``) all eleven runs
-passed in 130 s, seed_idle took 13.4 s, and ``smp_clk`` was still reported
-applied at 26.18 ns.
+passed in 130 and 132 s, seed_idle took 13.4 and 16.8 s, and ``smp_clk`` was
+still reported applied at 26.18 ns. Run alone beside the bench before the step,
+on separate cores, seed_idle took 11.2 to 13.7 s against 11.3 to 11.7 s, which
+is within the spread between runs.
 The sign-off configuration plants the fault of case S-5 as a ``[[fault]]``: a
 lane that takes the held bus word as a new sample whenever its clock opens for
 a write or a late rate. The sign-off faults check ran it alone and the
