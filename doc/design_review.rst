@@ -111,23 +111,21 @@ S-3    The record buffer's Gray write pointer        serious   The published poi
 S-4    A core reset cut off a record on the wire,    serious   The transmitter pads the record with  reset_core
        so the host lost packet framing.                        0xF nibbles to its full length, and
                                                                its status nibble reads 0xF.
-S-5    A lane write during an empty frame opened     serious   Every per-sample update is gated by   workload (bit-exact
-       the lane clock and reprocessed the held                 the sample-valid bit.                 against the model),
-       sample.                                                                                       planted fault
+S-5    A lane write during an empty frame opened     serious   Every per-sample update is gated by   seed_idle, workload
+       the lane clock and reprocessed the held                 the sample-valid bit.                 (bit-exact against the
+       sample.                                                                                       model), planted fault
 S-6    A single fresh flag per channel was used up   serious   Each engine has its own fresh flag    epochs_park_reseed
        by the loop engine before the filter engine             per channel.
        saw the channel.
 =====  ============================================  ========  ====================================  ======================
 
-Every fix is made at the cause of its case. Five of the six cases have a
-directed check: S-1 an L1-only phase step in the slip run, S-2 an arm too close
-to its start in the idle run, S-3 an assertion on the published pointer in the
-record writer, S-4 a core hold in mid-record in reset_core, and S-6 a reseed in
-epochs_park_reseed. No run places a lane write in an empty frame on purpose.
-S-5 rests on the bit-exact records of the workload run, in which each lane
-opens its clock 39 times for a write alone, and the sign-off faults check
-plants the case's fault, which the workload run catches (Sora-Pissodes
-verification plan, section 3).
+Every fix is made at the cause of its case, and each case has a directed
+check: S-1 an L1-only phase step in the slip run, S-2 an arm too close to its
+start in the idle run, S-3 an assertion on the published pointer in the record
+writer, S-4 a core hold in mid-record in reset_core, S-5 host writes and loop
+engine rate writes to a tracking lane in empty frames in seed_idle, and S-6 a
+reseed in epochs_park_reseed. The sign-off faults check plants the fault of
+S-5, and seed_idle must catch it (Sora-Pissodes verification plan, section 3).
 
 ==================================================
 3. Review of the changes after the specification

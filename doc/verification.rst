@@ -484,10 +484,12 @@ passed in 130 and 132 s, seed_idle took 13.4 and 16.8 s, and ``smp_clk`` was
 still reported applied at 26.18 ns. Run alone beside the bench before the step,
 on separate cores, seed_idle took 11.2 to 13.7 s against 11.3 to 11.7 s, which
 is within the spread between runs.
+
 The sign-off configuration plants the fault of case S-5 as a ``[[fault]]``: a
 lane that takes the held bus word as a new sample whenever its clock opens for
-a write or a late rate. The sign-off faults check ran it alone and the
-workload run caught it:
+a write or a late rate. Before the seed_idle step the configuration named the
+workload run, and the sign-off faults check, run alone (run r10), found the
+workload catching it:
 
 .. code-block:: text
 
@@ -509,8 +511,15 @@ has stepped its code too often and makes its record at TB 206,422 in place of
    BENCH FAIL seed_idle: 2 errors
 
 Without the step, seed_idle passed with the fault in both simulators. The
-sign-off faults check still names the workload run for this fault and was not
-run again.
+sign-off configuration now names seed_idle as the run that must catch the
+planted fault, and the sign-off faults check, run on the bench with the step
+(``signoff run signoff/sora_pissodes.toml --only lock,design,bench,faults -j 8``),
+found it caught:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 132 s
+   s5_write_reprocess: caught by bench:run/test=seed_idle: BENCH FAIL seed_idle: 2 errors
 
 ===========================
 4. Faults without a check

@@ -191,12 +191,11 @@ plusargs = ["+test=record_full"]
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
-# No run writes a lane in an empty frame on purpose; the workload opens each
-# lane's clock for a write alone about 39 times, and its records must catch a
-# lane that then takes the held word as a sample.
+# seed_idle places host and rate writes to lane 0 in empty frames, and its
+# record must catch a lane that then takes the held word as a sample.
 [[fault]]
 patch = "tests/faults/s5_write_reprocess.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=seed_idle"
 
 # A mark that follows its count in every cycle differs only before the first
 # pop after a core reset or a MARK_PERIOD write. reset_core times the former.
