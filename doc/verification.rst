@@ -460,8 +460,8 @@ run failed with LINK_STATUS reading 0x0 while ``core_clk`` was stopped.
 The seed_idle run writes lane 0 in empty frames on purpose (specification
 review case S-5, section 2.11). A probe bound into the lane counts the cycles
 in which the lane clock opens for a write alone, with no sample in its
-pipeline. The counts below come from the four-state simulator on the seed_idle
-run, with the bench before and after that step (``make bench-4state
+pipeline. The counts below come from run r17, in the four-state simulator on
+the seed_idle run, with the bench before and after that step (``make bench-4state
 BENCH_RUNS=seed_idle 'BENCH_DESIGN=$(RTL_FILES)
 $(ROOT)/tests/faults/lane_write_probe.sv'``). Lane 1 holds only parked
 channels in this run, and its clock never opened.
@@ -478,7 +478,7 @@ each lane, out of about 1.7 million clocked cycles, none of them placed on
 purpose.
 
 The step came after run r16. It lengthens seed_idle from 5.83 to 6.04 ms
-simulated. In two bench checks of the sign-off command with the step
+simulated. In two bench checks of run r17 of the sign-off command with the step
 (``signoff run signoff/sora_pissodes.toml --only bench -j 6``) all eleven runs
 passed in 130 and 132 s, seed_idle took 13.4 and 16.8 s, and ``smp_clk`` was
 still reported applied at 26.18 ns. Run alone beside the bench before the step,
@@ -512,8 +512,8 @@ has stepped its code too often and makes its record at TB 206,422 in place of
 
 Without the step, seed_idle passed with the fault in both simulators. The
 sign-off configuration now names seed_idle as the run that must catch the
-planted fault, and the sign-off faults check, run on the bench with the step
-(``signoff run signoff/sora_pissodes.toml --only lock,design,bench,faults -j 8``),
+planted fault, and the sign-off faults check of run r17, on the bench with the
+step (``signoff run signoff/sora_pissodes.toml --only lock,design,bench,faults -j 8``),
 found it caught:
 
 .. code-block:: text
