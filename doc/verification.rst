@@ -397,35 +397,39 @@ word is dropped, since a stopped core cannot see two overruns as two.
 The results below come from Verilator 5.046 on the RTL with CHANNELS = 6, the
 workload case of 540,000 samples, the slip case of 733,500 samples and the
 record_full case of 1,500,000 samples. The wall times are those of the
-sign-off bench's own build in run r16, where the eleven runs went beside the
+sign-off bench's own build in run r18, where the eleven runs went beside the
 other sign-off checks at ten jobs on a 15-core machine, and record_full's is
-that of the same binary run alone during that sign-off. They vary by about
-20 % from run to run (runs r14 and r16).
+that of the same bench in the coverage check of that sign-off. They vary by
+about 20 % from run to run on one machine (runs r14 and r16), and run r18 ran
+on a machine that simulated this design two to three times as fast as that of
+the earlier runs.
 
 =====================  ==========  ========  ======  ==========================================================
 Run                    Simulated   Wall      Result  Notes
 =====================  ==========  ========  ======  ==========================================================
-workload               14.3 ms     31.6 s    pass    30 of 30 records, loop_latency_cycles 32,
+workload               14.3 ms     14.1 s    pass    30 of 30 records, loop_latency_cycles 32,
                                                      sample_overruns 0, QUEUE_WAIT_MAX 150
-idle                   0.40 ms     1.0 s     pass
-requests               0.10 ms     0.2 s     pass    TIMEBASE 57 then 168 in test mode
-reset_core             5.9 ms      13.8 s    pass    record of channel 4 aborted after 20 nibbles
-reset_sample           0.49 ms     1.5 s     pass
-reset_link             5.6 ms      18.3 s    pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
-reset_por              0.74 ms     2.4 s     pass
-record_full            38.2 ms     116.9 s   pass    106 of 114 records, RECORD_DROPS 6 after the overflow
+idle                   0.40 ms     0.3 s     pass
+requests               0.10 ms     0.1 s     pass    TIMEBASE 57 then 168 in test mode
+reset_core             5.9 ms      5.8 s     pass    record of channel 4 aborted after 20 nibbles
+reset_sample           0.49 ms     0.5 s     pass
+reset_link             5.6 ms      5.4 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
+reset_por              0.74 ms     0.8 s     pass
+record_full            38.2 ms     37.9 s    pass    106 of 114 records, RECORD_DROPS 6 after the overflow
                                                      and 8 at the end (2 of the 6 late records lost)
-epochs_park_reseed     5.7 ms      19.9 s    pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
-seed_idle              5.8 ms      15.7 s    pass    1 of 1 record
-slip                   19.3 ms     51.4 s    pass    32 of 32 records
-overrun                0.59 ms     1.1 s     pass    1,684 overruns of 20,747 words, 8 popped after
+epochs_park_reseed     5.7 ms      5.7 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
+seed_idle              6.0 ms      5.3 s     pass    1 of 1 record
+slip                   19.3 ms     19.5 s    pass    32 of 32 records
+overrun                0.59 ms     0.5 s     pass    1,684 overruns of 20,747 words, 8 popped after
                                                      each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
 
-The eleven runs other than record_full take 157 s together in run r16 (107 to
-157 s over the sign-off runs r06 to r16), above the 40 s that the sign-off
-bench aims at, and record_full alone takes about 117 s. Verilator simulates
-this design at 0.28 to 0.53 ms per second in that build. A profile of the
+The eleven runs other than record_full take 58 s together in run r18, above
+the 40 s that the sign-off bench aims at, and record_full alone takes about
+38 s. Over the sign-off runs r06 to r16, on the earlier machine, the eleven
+runs took 107 to 157 s, and record_full about 117 s. Verilator simulates this
+design at 0.97 to 1.29 ms per second in the build of run r18, and at 0.28 to
+0.53 ms per second in that of run r16. A profile of the
 requests run of the r14 bench binary (valgrind's callgrind, instructions
 counted) found one time step for each clock edge, 365 per simulated
 microsecond, and 3.55 passes of the active region per step. The active region

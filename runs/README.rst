@@ -41,6 +41,10 @@ r15    ECO trial       -         -    -          -            0    1,249,706   c
                                                                                skew 0.526 ns
 r16    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   branch buffers signed off,
                                                                                extra rules pass
+r17    function only   -         -    -          -            -    -           S-5 fault caught by
+                                                                               seed_idle
+r18    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   clean checkout of 7fdcc72,
+                                                                               faster machine, DEF = r16
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -65,8 +69,10 @@ File                       Runs
                            from a clean checkout; r10: a planted fault
 ``r11_bond_pad_vias``      r11 to r14: sign-off with the locked limits, the
                            kit's extra DRC rules, bond pad vias, time_mark
-``r15_branch_delay``      r15 and r16: a buffer behind the clock gates of
+``r15_branch_delay``       r15 and r16: a buffer behind the clock gates of
                            early branches, skew from 0.595 to 0.526 ns
+``r17_lane_write_step``    r17: seed_idle writes a lane in empty frames,
+                           the planted fault of S-5 caught; r18: sign-off
 =========================  ====================================================
 
 3. Reproducing a run
