@@ -491,7 +491,7 @@ the slip flags' registers only 0.033 ns, hence the 0.01 ns. The settings
 and the measured leads stand in ``flow/settings.tcl`` and the stage's report
 ``branch_delay.txt``.
 
-On the final layout (runs r16 and r18) four gates have such a buffer: those
+On the final layout (runs r16 to r19) four gates have such a buffer: those
 of the slip test, the loop engine, the control registers and the slip flags. The latest
 sink is still 2.744 ns from the pad, the skew is 0.526 ns, and no SRAM clock
 pin is more than 0.052 ns ahead of its registers. The earliest sinks are now

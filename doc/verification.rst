@@ -429,7 +429,9 @@ the 40 s that the sign-off bench aims at, and record_full alone takes about
 38 s. Over the sign-off runs r06 to r16, on the earlier machine, the eleven
 runs took 107 to 157 s, and record_full about 117 s. Verilator simulates this
 design at 0.97 to 1.29 ms per second in the build of run r18, and at 0.28 to
-0.53 ms per second in that of run r16. A profile of the
+0.53 ms per second in that of run r16. In run r19, on a machine as slow as
+the earlier one, the eleven runs took 122 s together, slip alone 39.7 s, at
+0.41 to 0.76 ms per second. A profile of the
 requests run of the r14 bench binary (valgrind's callgrind, instructions
 counted) found one time step for each clock edge, 365 per simulated
 microsecond, and 3.55 passes of the active region per step. The active region

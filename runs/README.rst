@@ -45,6 +45,8 @@ r17    function only   -         -    -          -            -    -           S
                                                                                seed_idle
 r18    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   clean checkout of 7fdcc72,
                                                                                faster machine, DEF = r16
+r19    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   clean checkout of f3e124c,
+                                                                               DEF = r16, extra rules pass
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -72,7 +74,8 @@ File                       Runs
 ``r15_branch_delay``       r15 and r16: a buffer behind the clock gates of
                            early branches, skew from 0.595 to 0.526 ns
 ``r17_lane_write_step``    r17: seed_idle writes a lane in empty frames,
-                           the planted fault of S-5 caught; r18: sign-off
+                           the planted fault of S-5 caught; r18, r19:
+                           sign-off
 =========================  ====================================================
 
 3. Reproducing a run

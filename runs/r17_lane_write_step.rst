@@ -1,6 +1,6 @@
-=========================================
-r17 and r18: lane writes in empty frames
-=========================================
+========================================
+r17 to r19: lane writes in empty frames
+========================================
 
 1. The step (r17)
 =================
@@ -74,3 +74,40 @@ The bench note read "the runs took 58 s in all", against 107 to 157 s in the
 earlier sign-off runs; the 40 s aimed at is still not met. Coverage (lines
 98.7 %, branches 96.5 %) and the four surviving mutants (10, 13, 18 and 103)
 are those of r16.
+
+3. Sign-off again (r19)
+=======================
+
+The machine of r18 was stopped while the kit's extra DRC rules ran on its GDS,
+and the build folder was lost with it. Run r19 was the same ``make signoff``
+on a fresh clone of commit f3e124c (the layout and RTL of r18, with records
+only), followed by ``make drc-extra-rules``. The machine simulated and routed
+at about the speed of that of r06 to r16: 2 hours 35 minutes from synthesis to
+the last own check. The final DEF again equals that of r16 byte for byte, the
+recorded figures equal those in ``runs/signoff.csv``, and every check and own
+check passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 196 s
+           note: the runs took 122 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2724 s
+   PASS  lvs          23 of 23 items passed, 4266 s
+   PASS  faults       2 of 2 items passed, 140 s
+   SIGNOFF PASS sora_pissodes: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The own checks read insertion 2.744 ns, skew 0.526 ns, hold buffers 0.86 %
+of cell area, idle power 10.0 % of full load (2.426 against 24.207 mW of
+cells), all four chains shifting, control outputs known after reset in the
+four-state simulator, and the final netlist equivalent to the RTL.
+
+The kit's extra DRC rules then ran on the GDS of r19 (``make
+drc-extra-rules``) and passed, in 134 minutes, most of it on one core:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8062 s
+   SIGNOFF PARTIAL sora_pissodes (not signed off): 1 passed; not run: lock, design, ...
+
+The partial verdict is that of a run of the DRC check alone; the sign-off
+verdict is the full run's above.
