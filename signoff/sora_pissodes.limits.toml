@@ -73,3 +73,9 @@ max = 40
 [[goal]]
 figure = "bench_sample_overruns"
 max = 0
+
+# Outline at RTL freeze: a square core at 52% utilization (1,908.96 um) and
+# the pad ring, 2,588.96 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6703000
