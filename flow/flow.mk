@@ -110,10 +110,10 @@ $(GDS): $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/merge_gds.py
 		> $(LOGS)/gds_fill.log 2>&1 || { tail -20 $(LOGS)/gds_fill.log; exit 1; }
 
 # =============================================================================
-# Picture
+# Pictures
 # =============================================================================
 
-image: $(ROOT)/doc/layout.png
+image: $(ROOT)/doc/layout.png $(ROOT)/doc/layout_units.png $(ROOT)/doc/layout_clock.png
 
 $(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
 	@mkdir -p $(@D)
@@ -121,13 +121,29 @@ $(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
 		$(PINNED) openroad -exit -no_init $(ROOT)/flow/image.tcl > $(LOGS)/image.log 2>&1 \
 		|| { tail -20 $(LOGS)/image.log; exit 1; }
 
+$(ROOT)/doc/layout_units.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_units.py
+	$(PINNED) klayout -zz -r $(ROOT)/flow/image_units.py -rd def_file=$(FLOW_BUILD)/5_final.def \
+		-rd image_file=$@ -rd image_width=1100 > $(LOGS)/image_units.log 2>&1 \
+		|| { tail -20 $(LOGS)/image_units.log; exit 1; }
+	@cat $(LOGS)/image_units.log
+
+$(ROOT)/doc/layout_clock.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		$(PINNED) openroad -exit -no_init $(ROOT)/flow/image_clock.tcl > $(LOGS)/image_clock.log 2>&1 \
+		|| { tail -20 $(LOGS)/image_clock.log; exit 1; }
+	@grep "^core_clk tree" $(LOGS)/image_clock.log
+
 # =============================================================================
 # Hand-off views of the final database
 # =============================================================================
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_RUN    ?= a draft build
+HANDOFF_COMMIT := $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
+HANDOFF_SOURCE  = the final database of $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
+PINOUT         := python3 $(ROOT)/scripts/pinout.py
 
-.PHONY: handoff
+.PHONY: handoff handoff-readback pinout pinout-bad clock-handoff clock-handoff-bad
 handoff: $(GDS)
 	@mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
@@ -139,8 +155,75 @@ handoff: $(GDS)
 	cp $(FLOW_BUILD)/5_final.spef $(HANDOFF)/sora_pissodes.spef
 	cp $(FUNC_SDC) $(HANDOFF)/sora_pissodes_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF)/sora_pissodes_shift.sdc
-	python3 $(ROOT)/scripts/pinout.py $(FLOW_BUILD)/5_final.def > $(HANDOFF)/pinout.csv
+	$(PINOUT) $(FLOW_BUILD)/5_final.def $(ROOT)/flow/settings.tcl --source "$(HANDOFF_SOURCE)" \
+		--rst $(HANDOFF)/pinout.rst --csv $(HANDOFF)/pinout.csv
+	$(MAKE) --no-print-directory clock-handoff CLOCK_HANDOFF=$(HANDOFF)/clock_report.txt
 	@ls $(HANDOFF)
+
+# The views in fresh sessions of OpenROAD (abstract and models) and OpenSTA
+# (netlist, SPEF and the SDC of each mode), as an integrator reads them
+handoff-readback:
+	$(call built,$(HANDOFF)/sora_pissodes_fast.lib)
+	HANDOFF_DIR=$(HANDOFF) $(PINNED) openroad -exit -no_init $(ROOT)/flow/handoff_readback.tcl \
+		> $(LOGS)/handoff_readback.log 2>&1 || { tail -20 $(LOGS)/handoff_readback.log; exit 1; }
+	@grep -E "^(LEF|Liberty)" $(LOGS)/handoff_readback.log
+	for mode in func shift; do \
+		HANDOFF_DIR=$(HANDOFF) READBACK_MODE=$$mode $(PINNED) sta -exit $(ROOT)/flow/handoff_readback_sta.tcl \
+			> $(LOGS)/handoff_readback_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_readback_$$mode.log; exit 1; }; \
+		cat $(LOGS)/handoff_readback_$$mode.log; \
+	done
+
+# The committed pad table, from the final DEF
+pinout:
+	$(call built,$(FLOW_BUILD)/5_final.def)
+	$(PINOUT) $(FLOW_BUILD)/5_final.def $(ROOT)/flow/settings.tcl --source "$(HANDOFF_SOURCE)" \
+		--rst $(ROOT)/doc/pinout.rst
+
+# The final DEF with the pads of host_rx_data[0] and [1] swapped, which the
+# pinout must reject
+pinout-bad:
+	$(call built,$(FLOW_BUILD)/5_final.def)
+	@mkdir -p $(FLOW_BUILD)/pinout_bad
+	sed -e 's/u_pad_host_rx_data0\.u_pad sg13g2/SWAPPED sg13g2/' \
+		-e 's/u_pad_host_rx_data1\.u_pad sg13g2/u_pad_host_rx_data0.u_pad sg13g2/' \
+		-e 's/SWAPPED sg13g2/u_pad_host_rx_data1.u_pad sg13g2/' \
+		$(FLOW_BUILD)/5_final.def > $(FLOW_BUILD)/pinout_bad/swapped.def
+	@if $(PINOUT) $(FLOW_BUILD)/pinout_bad/swapped.def $(ROOT)/flow/settings.tcl \
+		> $(FLOW_BUILD)/pinout_bad/pinout.log 2>&1; then \
+		echo "the pinout passed two swapped pads"; exit 1; \
+	fi
+	@grep -E "FAIL east pad [0-9]+ is host_rx_data" $(FLOW_BUILD)/pinout_bad/pinout.log
+	@echo "the pinout rejects the swapped pads, as it must"
+
+# Clock trees for hand-off, with the sign-off command's own clock figures
+# from a clocks-only run of its own. That run takes about nine minutes on two
+# cores, so it is repeated only when the final DEF is newer than its report.
+CLOCK_HANDOFF  ?= $(ROOT)/doc/clock_report.txt
+SIGNOFF_CLOCKS := $(BUILD)/signoff_clocks
+
+clock-handoff:
+	$(call built,$(CLOCK_DB))
+	$(call built,$(CLOCK_SPEF))
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_HANDOFF=$(CLOCK_HANDOFF) CLOCK_SOURCE="$(HANDOFF_SOURCE)" \
+		$(LAYOUT) $(ROOT)/scripts/clock_handoff.tcl > $(LOGS)/clock_handoff.log 2>&1 \
+		|| { tail -20 $(LOGS)/clock_handoff.log; exit 1; }
+	if [ ! -f $(SIGNOFF_CLOCKS)/report.json ] || [ $(FLOW_BUILD)/5_final.def -nt $(SIGNOFF_CLOCKS)/report.json ]; then \
+		cd $(ROOT) && $(PINNED) signoff run signoff/sora_pissodes.toml --only clocks -j $(THREADS) \
+			--out $(SIGNOFF_CLOCKS) > $(LOGS)/signoff_clocks.log 2>&1 || { tail -5 $(LOGS)/signoff_clocks.log; exit 1; }; \
+	fi
+	python3 $(ROOT)/scripts/signoff_clocks.py $(SIGNOFF_CLOCKS)/report.json >> $(CLOCK_HANDOFF)
+	@sed -n '/^1. core_clk/,/^spread/p' $(CLOCK_HANDOFF)
+
+# The final tree against a skew target of 0.3 ns, which it must miss
+clock-handoff-bad:
+	$(call built,$(CLOCK_DB))
+	@if CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_HANDOFF=$(FLOW_BUILD)/reports/clock_handoff_bad.txt \
+		CLOCK_SOURCE=bad CLOCK_TARGET_SKEW=0.3 $(LAYOUT) $(ROOT)/scripts/clock_handoff.tcl \
+		> $(LOGS)/clock_handoff_bad.log 2>&1; then \
+		echo "the clock hand-off report passed a skew target that the tree misses"; exit 1; \
+	fi
+	@grep -m1 "^skew" $(FLOW_BUILD)/reports/clock_handoff_bad.txt
+	@echo "the clock hand-off report fails a missed target, as it must"
 
 # =============================================================================
 # CI: through global placement, with the checks that gate a landing

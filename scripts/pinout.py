@@ -1,58 +1,181 @@
 #!/usr/bin/env python3
 # =============================================================================
-# pinout.py : pad list of the routed DEF for the package drawing
+# pinout.py : QFN lead table of the routed pad ring
 # =============================================================================
-"""Print the pads of a DEF as CSV: side, place on the side, net, cell, origin."""
+"""Print the pads of a routed DEF by QFN lead, checked against the planned ring."""
 
+import argparse
 import re
 import sys
 
 SUPPLY = {
-    "sg13g2_IOPadVdd": "VDD",
-    "sg13g2_IOPadVss": "VSS",
-    "sg13g2_IOPadIOVdd": "IOVDD",
-    "sg13g2_IOPadIOVss": "IOVSS",
+    "sg13g2_IOPadVdd": ("VDD", "core supply, 1.2 V"),
+    "sg13g2_IOPadVss": ("VSS", "core ground"),
+    "sg13g2_IOPadIOVdd": ("IOVDD", "I/O supply, 3.3 V"),
+    "sg13g2_IOPadIOVss": ("IOVSS", "I/O ground"),
+}
+DIRECTION = {
+    "sg13g2_IOPadIn": "input",
+    "sg13g2_IOPadOut16mA": "output",
 }
 
+# The ring's rows face the core: south pads stand as drawn, north pads are
+# flipped, east pads turned west and west pads turned and flipped.
 SIDES = {"N": "south", "FS": "north", "W": "east", "FW": "west"}
 
+# Pad cell 80 x 180 um. The GDS merge puts the 70 um bond pad 7 um outside
+# the pad's bond edge, centred on the pad, so its centre is 42 um out.
+PAD_WIDTH = 80.0
+PAD_DEPTH = 180.0
+BOND_OUT = 7.0 + 35.0
 
-def main(path):
-    text = open(path).read()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+# Lead 1 is the west side's northmost pad in the top view, and leads count
+# counterclockwise: west north to south, south west to east, east south to
+# north, north east to west. The planned order runs west and east from south
+# to north, south and north from west to east.
+LEAD_ORDER = [("west", True), ("south", False), ("east", False), ("north", True)]
+
+
+def fail(message):
+    sys.exit(f"pinout: FAIL {message}")
+
+
+def planned_order(settings):
+    text = open(settings).read()
+    order = {}
+    for side, body in re.findall(r"^set pad_order\((\w+)\) \{(.*?)\}", text, re.M | re.S):
+        order[side] = body.split()
+    for side in ("west", "south", "east", "north"):
+        if len(order.get(side, [])) != 16:
+            fail(f"{settings} plans {len(order.get(side, []))} pads on the {side} side, not 16")
+    return order
+
+
+def placed_pads(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if units is None or "\nNETS" not in text:
+        fail(f"{path} has no units or no NETS section")
+    units = int(units.group(1))
 
     # Signal pads take the name of the net on their pad pin
     nets = {}
     for name, body in re.findall(r"^\s*- (\S+)(.*?);", text.split("\nNETS")[1], re.M | re.S):
         for inst in re.findall(r"\( (\S+) pad \)", body):
-            nets[inst] = name
+            nets[inst] = name.replace("\\", "")
 
     pads = []
     for inst, cell, x, y, orient in re.findall(
             r"^\s*- (\S+) (sg13g2_IOPad\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
-        x, y = int(x), int(y)
-        net = SUPPLY.get(cell) or nets.get(inst)
-        if net is None:
-            sys.exit(f"pad {inst} has no net on its pad pin")
-        # The ring's rows face the core: north pads are flipped, east pads
-        # turned west and west pads turned and flipped
+        x, y = int(x) / units, int(y) / units
         side = SIDES.get(orient)
         if side is None:
-            sys.exit(f"pad {inst} has orientation {orient}, which no side of the ring uses")
-        key = x if side in ("south", "north") else y
-        pads.append((side, key, net, cell, x / units, y / units))
+            fail(f"pad {inst} has orientation {orient}, which no side of the ring uses")
+        if cell in SUPPLY:
+            net, use = SUPPLY[cell]
+        elif cell in DIRECTION:
+            net, use = nets.get(inst), DIRECTION[cell]
+            if net is None:
+                fail(f"pad {inst} has no net on its pad pin")
+        else:
+            fail(f"pad {inst} is a {cell}, which the ring does not use")
 
+        if side == "south":
+            along, bond = x, (x + PAD_WIDTH / 2, y - BOND_OUT)
+        elif side == "north":
+            along, bond = x, (x + PAD_WIDTH / 2, y + PAD_DEPTH + BOND_OUT)
+        elif side == "west":
+            along, bond = y, (x - BOND_OUT, y + PAD_WIDTH / 2)
+        else:
+            along, bond = y, (x + PAD_DEPTH + BOND_OUT, y + PAD_WIDTH / 2)
+        pads.append(dict(side=side, along=along, net=net, cell=cell, use=use, bond=bond))
+    return pads
+
+
+def check_ring(pads, order):
     if len(pads) != 64:
-        sys.exit(f"{len(pads)} pads in {path}, not 64")
-
-    print("side,place,net,cell,origin_x_um,origin_y_um")
-    for side in ("west", "south", "east", "north"):
-        row = sorted(p for p in pads if p[0] == side)
+        fail(f"{len(pads)} pads, not 64")
+    rows = {}
+    for side, planned in order.items():
+        row = sorted((pad for pad in pads if pad["side"] == side), key=lambda pad: pad["along"])
         if len(row) != 16:
-            sys.exit(f"{len(row)} pads on the {side} side, not 16")
-        for place, (_, _, net, cell, x, y) in enumerate(row, 1):
-            print(f"{side},{place},{net},{cell},{x:.3f},{y:.3f}")
+            fail(f"{len(row)} pads on the {side} side, not 16")
+        for place, (pad, token) in enumerate(zip(row, planned), 1):
+            if pad["net"] != token:
+                fail(f"{side} pad {place} is {pad['net']}, the plan has {token}")
+            pad["place"] = place
+        rows[side] = row
+    return rows
+
+
+def lead_table(rows):
+    table = []
+    for side, reverse in LEAD_ORDER:
+        for pad in reversed(rows[side]) if reverse else rows[side]:
+            table.append(dict(pad, lead=len(table) + 1))
+    return table
+
+
+def write_csv(table, path, source):
+    with open(path, "w") as out:
+        out.write(f"# generated by scripts/pinout.py from {source}\n")
+        out.write("lead,side,place,net,cell,use,bond_x_um,bond_y_um\n")
+        for pad in table:
+            out.write(f"{pad['lead']},{pad['side']},{pad['place']},{pad['net']},{pad['cell']},"
+                      f"\"{pad['use']}\",{pad['bond'][0]:.3f},{pad['bond'][1]:.3f}\n")
+
+
+def write_rst(table, path, source):
+    columns = ["Lead", "Side", "Place", "Net", "Pad cell", "Use", "Bond X (um)", "Bond Y (um)"]
+    lines = [[str(pad["lead"]), pad["side"], str(pad["place"]), pad["net"], pad["cell"], pad["use"],
+              f"{pad['bond'][0]:.3f}", f"{pad['bond'][1]:.3f}"] for pad in table]
+    widths = [max(len(row[index]) for row in lines + [columns]) for index in range(len(columns))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def row_text(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    title = "Sora-Pissodes pinout"
+    with open(path, "w") as out:
+        out.write(f".. generated by scripts/pinout.py from {source}; rerun make pinout\n\n")
+        out.write(f"{'=' * len(title)}\n{title}\n{'=' * len(title)}\n\n")
+        out.write(
+            "The die sits face up in a 64-lead QFN, with its north edge at the top of the\n"
+            "package top view. Lead 1 is the top lead of the west side, and the leads are\n"
+            "counted counterclockwise: the west side from north to south, the south side\n"
+            "from west to east, the east side from south to north and the north side from\n"
+            "east to west. Place is the pad's position in the planned order of its side\n"
+            "(west and east from south to north, south and north from west to east).\n"
+            "Bond pad centres are in um from the die origin at the south-west corner.\n\n"
+            "The leads are listed below.\n\n")
+        out.write(rule + "\n" + row_text(columns) + "\n" + rule + "\n")
+        for row in lines:
+            out.write(row_text(row) + "\n")
+        out.write(rule + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("settings")
+    parser.add_argument("--rst")
+    parser.add_argument("--csv")
+    parser.add_argument("--source", help="run or commit named in the header line")
+    args = parser.parse_args()
+
+    order = planned_order(args.settings)
+    table = lead_table(check_ring(placed_pads(args.def_file), order))
+    source = args.source or args.def_file
+    if args.rst:
+        write_rst(table, args.rst, source)
+    if args.csv:
+        write_csv(table, args.csv, source)
+    print(f"pinout: pass, 64 pads in the planned order, lead 1 {table[0]['net']} "
+          f"on the west side, lead 64 {table[-1]['net']} on the north side")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main()
