@@ -127,11 +127,11 @@ $(ROOT)/doc/layout_units.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_units
 		|| { tail -20 $(LOGS)/image_units.log; exit 1; }
 	@cat $(LOGS)/image_units.log
 
-$(ROOT)/doc/layout_clock.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock.tcl
-	IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-		$(PINNED) openroad -exit -no_init $(ROOT)/flow/image_clock.tcl > $(LOGS)/image_clock.log 2>&1 \
+$(ROOT)/doc/layout_clock.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock.py
+	$(PINNED) klayout -zz -r $(ROOT)/flow/image_clock.py -rd def_file=$(FLOW_BUILD)/5_final.def \
+		-rd image_file=$@ -rd image_width=1000 > $(LOGS)/image_clock.log 2>&1 \
 		|| { tail -20 $(LOGS)/image_clock.log; exit 1; }
-	@grep "^core_clk tree" $(LOGS)/image_clock.log
+	@cat $(LOGS)/image_clock.log
 
 # =============================================================================
 # Hand-off views of the final database

@@ -16,12 +16,12 @@ link_design sora_pissodes
 puts "netlist: [llength [get_cells *]] instances, [llength [get_ports *]] ports"
 
 read_spef $views/sora_pissodes.spef
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 read_sdc $views/sora_pissodes_$mode.sdc
 set_propagated_clock [all_clocks]
 puts "SDC $mode: clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
-check_setup -verbose
+check_setup
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -53,7 +53,7 @@ die = [int(value) / dbu for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (
 components = text.split("\nCOMPONENTS")[1].split("\nEND COMPONENTS")[0]
 cells = {}
 for name, master, x, y, orient in re.findall(
-        r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
+        r"^\s*- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
     if SKIPPED.match(master):
         continue
     width, height = sizes[master]
@@ -156,7 +156,7 @@ for label_text, shapes in rows:
     label(text_shapes, label_text, legend_x + 100, legend_y, 44)
     legend_y -= 120
 sram_shapes.insert(pya.DBox(legend_x, legend_y - 35, legend_x + 70, legend_y + 35))
-label(text_shapes, "SRAM, its unit", legend_x + 100, legend_y, 44)
+label(text_shapes, "SRAM and its unit", legend_x + 100, legend_y, 44)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)

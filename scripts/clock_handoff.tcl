@@ -128,6 +128,7 @@ proc span {rows} {
 set out [open $::env(CLOCK_HANDOFF) w]
 proc line {{text ""}} {
     global out
+    set text [string trimright $text]
     puts $out $text
     puts $text
 }

@@ -69,7 +69,7 @@ def placed_pads(path):
 
     pads = []
     for inst, cell, x, y, orient in re.findall(
-            r"^\s*- (\S+) (sg13g2_IOPad\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+            r"^\s*- (\S+) (sg13g2_IOPad\w+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
         x, y = int(x) / units, int(y) / units
         side = SIDES.get(orient)
         if side is None:
