@@ -11,6 +11,7 @@ all: gds
 
 help:
 	@echo "flow:     synth floorplan place cts route eco gds image handoff"
+	@echo "hand-off: pinout clock-handoff handoff-readback, and their -bad tests"
 	@echo "sign-off: signoff (the sign-off command and own-checks), drc-extra-rules"
 	@echo "checks:   flow-ci equiv check-floorplan clock-report shift-sim xcheck check-hold-buffers"
 	@echo "          power-runs check-idle-power bench-4state, and each check's -bad test"
@@ -35,7 +36,8 @@ signoff: gds
 
 own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-bad \
 		power-runs check-idle-power check-idle-power-bad shift-sim xcheck xcheck-bad \
-		check-floorplan check-floorplan-bad bench-4state bench-4state-bad handoff
+		check-floorplan check-floorplan-bad bench-4state bench-4state-bad handoff \
+		pinout-bad clock-handoff-bad handoff-readback handoff-readback-bad
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/5_final.v
 
 # DRC of the built GDS with the kit's extra rules, which the full sign-off

@@ -143,7 +143,7 @@ HANDOFF_COMMIT := $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
 HANDOFF_SOURCE  = the final database of $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
 PINOUT         := python3 $(ROOT)/scripts/pinout.py
 
-.PHONY: handoff handoff-readback pinout pinout-bad clock-handoff clock-handoff-bad
+.PHONY: handoff handoff-readback handoff-readback-bad pinout pinout-bad clock-handoff clock-handoff-bad
 handoff: $(GDS)
 	@mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
@@ -172,6 +172,21 @@ handoff-readback:
 			> $(LOGS)/handoff_readback_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_readback_$$mode.log; exit 1; }; \
 		cat $(LOGS)/handoff_readback_$$mode.log; \
 	done
+
+# The views with the slow Liberty model cut in half, which the read-back must
+# reject
+handoff-readback-bad:
+	$(call built,$(HANDOFF)/sora_pissodes_slow.lib)
+	@mkdir -p $(FLOW_BUILD)/readback_bad
+	cp $(HANDOFF)/sora_pissodes.lef $(HANDOFF)/sora_pissodes_fast.lib $(FLOW_BUILD)/readback_bad/
+	head -c $$(( $$(wc -c < $(HANDOFF)/sora_pissodes_slow.lib) / 2 )) $(HANDOFF)/sora_pissodes_slow.lib \
+		> $(FLOW_BUILD)/readback_bad/sora_pissodes_slow.lib
+	@if HANDOFF_DIR=$(FLOW_BUILD)/readback_bad $(PINNED) openroad -exit -no_init $(ROOT)/flow/handoff_readback.tcl \
+		> $(LOGS)/handoff_readback_bad.log 2>&1; then \
+		echo "the read-back passed a truncated Liberty model"; exit 1; \
+	fi
+	@grep -m1 -i "error" $(LOGS)/handoff_readback_bad.log
+	@echo "the read-back rejects the truncated Liberty model, as it must"
 
 # The committed pad table, from the final DEF
 pinout:
