@@ -308,8 +308,10 @@ three trees together. Neither is held against the 3.5 ns insertion or the
 ``make handoff-readback`` reads the views of ``build/handoff`` in fresh
 sessions: the LEF abstract and both Liberty models in OpenROAD 26Q2, and the
 netlist, SPEF and the SDC of each mode in OpenSTA 3.1.0 with the kit's slow
-Liberty. On the views of the draft build every session ended without error
-and printed the results below.
+Liberty. A view that cannot be read fails the target, and ``make
+handoff-readback-bad`` shows it failing on a slow Liberty model cut in half.
+On the views of the draft build every session ended without error and printed
+the results below.
 
 =========================  ===================================================================
 View                       Read back

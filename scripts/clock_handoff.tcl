@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 
 set block [ord::get_db_block]
+# CLOCK_TARGET_SKEW tightens the skew target for the report's bad-input test
 set target_insertion 3.5
 set target_skew      [expr {[info exists ::env(CLOCK_TARGET_SKEW)] ? $::env(CLOCK_TARGET_SKEW) : 0.6}]
 set target_lead      0.1
