@@ -331,9 +331,10 @@ shift SDC                  clock host_clk; worst setup slack +2.148 ns, hold +0.
 
 Two warnings of ``check_setup`` were printed. In ``func`` it counts 11,959
 register and latch pins with multiple clocks, the sinks of the ``core_clk`` and
-``smp_clk`` trees. The case analysis disables the test inputs of both clock
-muxes in the same session, no path through them is found, and the layout
-tool's own ``check_setup`` on the database with the same SDC is clean. In
+``smp_clk`` trees. In a session with the same views the case analysis
+disables the test inputs of both clock muxes and no path through the
+``core_clk`` mux's test input is found, and the layout tool's own
+``check_setup`` on the database with the same SDC is clean. In
 ``shift`` it counts two inputs without an input delay, ``test_mode`` and
 ``scan_en``, which the mode holds by case analysis. The slack above is on the
 flow's own extraction and the slow Liberty alone. The signed-off figures are
