@@ -294,7 +294,7 @@ SRAM clock pin ahead of its registers  0.052 ns            0.072 ns
 
 The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns`` (3.31
 and 1.05 ns in run r19) measure other things, and the report's last section
-reads them from a clocks-only sign-off run of its own. ``clock_latency_ns`` is
+reads them from the report of the full sign-off run. ``clock_latency_ns`` is
 the largest of the mean clock arrivals at the registers on port paths, one for
 each clock, mode and corner, and comes from the 118 ``host_clk`` port
 registers in ``func`` at the slow corner. ``clock_skew_ns`` is one figure for

@@ -211,22 +211,18 @@ pinout-bad:
 	@echo "the pinout rejects the swapped pads, as it must"
 
 # Clock trees for hand-off, with the sign-off command's own clock figures
-# from a clocks-only run of its own. That run takes about nine minutes on two
-# cores, so it is repeated only when the final DEF is newer than its report.
+# read from the report of the last full run (make signoff), which must exist
 CLOCK_HANDOFF  ?= $(ROOT)/doc/clock_report.txt
-SIGNOFF_CLOCKS := $(BUILD)/signoff_clocks
+SIGNOFF_REPORT ?= $(BUILD)/signoff/sora_pissodes/report.json
 
 clock-handoff:
 	$(call built,$(CLOCK_DB))
 	$(call built,$(CLOCK_SPEF))
+	$(call built,$(SIGNOFF_REPORT))
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_HANDOFF=$(CLOCK_HANDOFF) CLOCK_SOURCE="$(HANDOFF_SOURCE)" \
 		$(LAYOUT) $(ROOT)/scripts/clock_handoff.tcl > $(LOGS)/clock_handoff.log 2>&1 \
 		|| { tail -20 $(LOGS)/clock_handoff.log; exit 1; }
-	if [ ! -f $(SIGNOFF_CLOCKS)/report.json ] || [ $(FLOW_BUILD)/5_final.def -nt $(SIGNOFF_CLOCKS)/report.json ]; then \
-		cd $(ROOT) && $(PINNED) signoff run signoff/sora_pissodes.toml --only clocks -j $(THREADS) \
-			--out $(SIGNOFF_CLOCKS) > $(LOGS)/signoff_clocks.log 2>&1 || { tail -5 $(LOGS)/signoff_clocks.log; exit 1; }; \
-	fi
-	python3 $(ROOT)/scripts/signoff_clocks.py $(SIGNOFF_CLOCKS)/report.json >> $(CLOCK_HANDOFF)
+	python3 $(ROOT)/scripts/signoff_clocks.py $(SIGNOFF_REPORT) >> $(CLOCK_HANDOFF)
 	@sed -n '/^1. core_clk/,/^spread/p' $(CLOCK_HANDOFF)
 
 # The final tree against a skew target of 0.3 ns, which it must miss

@@ -63,7 +63,8 @@ def main(path):
 
     clock, mode, corner = source
     text = (
-        f"The sign-off command's clocks check (a clocks-only run, {check.get('status')}) "
+        f"The sign-off command's clocks check (clocks {check.get('status')} in a run "
+        f"whose verdict was {report.get('verdict')}) "
         f"measures other things than the table above. Its clock_latency_ns, {latency:.3f} ns, "
         f"is the largest of its {arrivals} mean arrivals at the registers on port paths, one "
         f"for each clock, mode and corner: that of the {registers} {clock} registers on port "
