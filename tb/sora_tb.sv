@@ -100,6 +100,7 @@ module sora_tb;
   string  test_name   = "workload";
   string  cases_dir   = "tests/cases";
   int     errors      = 0;
+  int     error_limit = 1;
   real    watchdog_ns = 5.0e6;
   int     channels    = 9;
   logic   finished    = 1'b0;
@@ -109,13 +110,15 @@ module sora_tb;
   logic   outputs_defined = 1'b0;
   logic   link_live       = 1'b0;
 
+  // A run stops at its first error, so that a caught mutant costs no more
+  // simulation than it takes to show. +errors=N lets a run go on to N errors.
   function automatic void fail(string message);
     if (finished)
       return;
     errors++;
     $display("ERROR %0.1f ns %s: %s", $realtime, test_name, message);
-    if (errors >= 25) begin
-      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL %s: stopped after %0d %s", test_name, errors, (errors == 1) ? "error" : "errors");
       finished = 1'b1;
       $finish;
     end
@@ -174,6 +177,7 @@ module sora_tb;
     logic known;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("errors=%d", error_limit));
     known = 1'b0;
     foreach (RUN_NAMES[i])
       if (RUN_NAMES[i] == test_name)
