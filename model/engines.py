@@ -144,8 +144,9 @@ class LoopEngine:
 # ----------------------------------------------------------------------------
 
 class SlipTest:
-    def __init__(self, spacing, threshold, enabled=True):
+    def __init__(self, spacing, threshold, enabled=True, change=None):
         self.spacing = spacing if spacing else 1
+        self.change = change
         self.threshold = threshold
         self.enabled = enabled
         self.fresh = True
@@ -161,6 +162,10 @@ class SlipTest:
         return 0 if den == 0 else divide_toward_zero(num, den)
 
     def __call__(self, d):
+        # A SLIP_SPACING write by the host, for the dumps from its TB on
+        if self.change is not None and d.time >= self.change[0]:
+            self.spacing = self.change[1] if self.change[1] else 1
+
         if self.fresh:
             self.prev1 = d.ph1
             self.prev2 = d.ph2

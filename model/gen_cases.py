@@ -35,37 +35,45 @@ def workload():
         (28, 3700, 26, 18, 13, 1),
         (31, 4800, 30, 21, 15, 0),
     ]
-    # CHANNELS is 6, so six of the nine satellites, spread over the Doppler range
+    # CHANNELS is 6, so six of the nine satellites, spread over the Doppler
+    # range. Statistics every third 100 Hz sample put the first statistics
+    # records on dump 40 (TB 412,890 to 412,892), where the run ends.
     plan = [plan[index] for index in (0, 2, 4, 5, 6, 8)]
     sats = [sc.make_satellite(k, prn, doppler, a1c, a1p, a2p, delay, 200 + 83 * k)
             for k, (prn, doppler, a1c, a1p, a2p, delay) in enumerate(plan)]
     return sc.Scenario(name="workload", seed=1, satellites=sats, scintillation=True,
-                       slip_sample=None, run_length=540000,
-                       stats_interval=4, slip_spacing=1)
+                       slip_sample=None, run_length=413500,
+                       stats_interval=3, slip_spacing=1)
 
 
 def record_full():
-    # The workload's satellites with statistics every second 100 Hz sample, run
-    # long enough that about 130 records pile up behind a stalled host
+    # The workload's satellites with statistics every second 100 Hz sample and
+    # SLIP_THRESHOLD 0, so that every history entry from dump 34 on makes a
+    # slip record. About 110 records pile up behind a stalled host by dump 48.
     base = workload()
     return sc.Scenario(name="record_full", seed=base.seed, satellites=base.satellites,
-                       scintillation=True, slip_sample=None, run_length=1500000,
-                       stats_interval=2, slip_spacing=1)
+                       scintillation=True, slip_sample=None, run_length=496100,
+                       stats_interval=2, slip_spacing=1, slip_threshold=0)
 
 
 def slip():
     # Four channels in both lanes, so a fault tied to one channel number or
-    # lane shows in the slip records
+    # lane shows in the slip records. STATS_INTERVAL 1 acts as 2, which puts
+    # statistics records on dump 30.
     sats = [sc.make_satellite(0, 5, -2300, 64, 45, 20, 1, 300),
             sc.make_satellite(2, 19, 3300, 60, 42, 19, -2, 450),
             sc.make_satellite(4, 9, 800, 62, 44, 20, 0, 380),
             sc.make_satellite(5, 27, -900, 58, 41, 19, 2, 520)]
-    # With SLIP_SPACING 2 the history is full after dump 65. The step comes
-    # right after dump 67 of the channels (691,588 to 691,590), so entry 33
-    # is tested clean and the slip records fall on dump 71 (732,876 to 732,879).
+    # SLIP_SPACING 2 for the first entry (dumps 2 and 3), then 0, which acts
+    # as 1, from TB 36,000, so the history is full after dump 34. The step
+    # comes right after dump 36 of the channels (371,602 to 371,603), so
+    # entries 33 and 34 are tested clean. With one dump per entry the loops
+    # spread the step over several entries, hence the lower threshold, and
+    # the slip records fall on dump 40 (412,890 to 412,892).
     return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
-                       slip_sample=691590, run_length=733500,
-                       stats_interval=4, slip_spacing=2, slip_threshold=12000)
+                       slip_sample=371603, run_length=413500,
+                       stats_interval=1, slip_spacing=2, slip_threshold=10000,
+                       spacing_change=(36000, 0))
 
 
 def seed_idle():

@@ -1314,6 +1314,13 @@
     wait_samples_until(last_start() + 16);
     check_all_states(STATE_TRACKING);
 
+    // Later SLIP_SPACING, written between two dumps
+    if (scenario[13] != 32'hFFFF_FFFF) begin
+      wait_samples_until(tb_base + longint'(scenario[13]));
+      write_reg(REG_SLIP_SPACING, scenario[12]);
+      check_reg(REG_SLIP_SPACING, scenario[12], 32'h0000_000F);
+    end
+
     wait_samples_until(first_slip);
     alarm_forbidden = 1'b0;
     wait_samples_until(longint'(compare_limit) + 2000);
