@@ -118,7 +118,10 @@ module sora_tb;
     errors++;
     $display("ERROR %0.1f ns %s: %s", $realtime, test_name, message);
     if (errors >= error_limit) begin
-      $display("BENCH FAIL %s: stopped after %0d %s", test_name, errors, (errors == 1) ? "error" : "errors");
+      if (errors == 1)
+        $display("BENCH FAIL %s: stopped at the first error", test_name);
+      else
+        $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
       finished = 1'b1;
       $finish;
     end
