@@ -68,10 +68,11 @@ def slip():
     # as 1, from TB 36,000, so the history is full after dump 34. The step
     # comes right after dump 36 of the channels (371,602 to 371,603), so
     # entries 33 and 34 are tested clean. With one dump per entry the loops
-    # spread the step over several entries, hence the lower threshold, and
-    # the slip records fall on dump 40 (412,890 to 412,892).
+    # spread the step over several entries, hence the lower threshold. The
+    # slip records fall on dump 40 (412,890 to 412,892), and the run ends
+    # after dump 41, where the latest of seeds 2 to 7 fall.
     return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
-                       slip_sample=371603, run_length=413500,
+                       slip_sample=371603, run_length=424000,
                        stats_interval=1, slip_spacing=2, slip_threshold=10000,
                        spacing_change=(36000, 0))
 

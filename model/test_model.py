@@ -379,8 +379,14 @@ def main():
     ok &= check_tracking(gen_cases.workload())
     ok &= check_slips(gen_cases.workload())
     ok &= check_slips(gen_cases.slip())
-    ok &= check_slip_form(gen_cases.slip(), 780000)
-    ok &= check_two_slips(gen_cases.slip(), 691590 + 40 * 10322, 1160000)
+    ok &= check_slip_form(gen_cases.slip(), 460000)
+
+    # Entries of one dump carry half the step of two-dump entries, so the
+    # second step of channel 4 stays under the slip case's threshold. The
+    # two-step check keeps the spacing of 2 and the threshold of 12,000.
+    spaced = replace(gen_cases.slip(), slip_spacing=2, spacing_change=None,
+                     slip_threshold=12000, slip_sample=691590, run_length=733500)
+    ok &= check_two_slips(spaced, 691590 + 40 * 10322, 1160000)
     ok &= sweep_slip_seeds(range(2, 8), 1600000)
     print("ALL PASS" if ok else "SOME FAILED")
     return 0 if ok else 1
