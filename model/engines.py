@@ -11,6 +11,9 @@ TYPE_PHASE = 0x8
 TYPE_STATS = 0x9
 TYPE_SLIP = 0xA
 
+REG_SLIP_THRESHOLD = 0x006
+REG_SLIP_SPACING = 0x00F
+
 
 def wrap_signed(x, bits):
     x &= (1 << bits) - 1
@@ -144,9 +147,9 @@ class LoopEngine:
 # ----------------------------------------------------------------------------
 
 class SlipTest:
-    def __init__(self, spacing, threshold, enabled=True, change=None):
+    def __init__(self, spacing, threshold, enabled=True, writes=()):
         self.spacing = spacing if spacing else 1
-        self.change = change
+        self.writes = list(writes)
         self.threshold = threshold
         self.enabled = enabled
         self.fresh = True
@@ -162,9 +165,13 @@ class SlipTest:
         return 0 if den == 0 else divide_toward_zero(num, den)
 
     def __call__(self, d):
-        # A SLIP_SPACING write by the host, for the dumps from its TB on
-        if self.change is not None and d.time >= self.change[0]:
-            self.spacing = self.change[1] if self.change[1] else 1
+        # Host writes of SLIP_SPACING and SLIP_THRESHOLD, each for the dumps
+        # from its TB on
+        for time, address, value in self.writes:
+            if d.time >= time and address == REG_SLIP_SPACING:
+                self.spacing = value if value else 1
+            if d.time >= time and address == REG_SLIP_THRESHOLD:
+                self.threshold = value
 
         if self.fresh:
             self.prev1 = d.ph1

@@ -64,17 +64,18 @@ def slip():
             sc.make_satellite(2, 19, 3300, 60, 42, 19, -2, 450),
             sc.make_satellite(4, 9, 800, 62, 44, 20, 0, 380),
             sc.make_satellite(5, 27, -900, 58, 41, 19, 2, 520)]
-    # SLIP_SPACING 2 for the first entry (dumps 2 and 3), then 0, which acts
-    # as 1, from TB 36,000, so the history is full after dump 34. The step
-    # comes right after dump 36 of the channels (371,602 to 371,603), so
-    # entries 33 and 34 are tested clean. With one dump per entry the loops
-    # spread the step over several entries, hence the lower threshold. The
-    # slip records fall on dump 40 (412,890 to 412,892), and the run ends
-    # after dump 41, where the latest of seeds 2 to 7 fall.
+    # SLIP_SPACING 0 acts as 1, so the history is full after dump 33. The
+    # step comes right after dump 35 of the channels (361,279 to 361,281), so
+    # entries 34 and 35 are tested clean. With one dump per entry the loops
+    # spread the step over several entries, hence the threshold of 10,000,
+    # and the slip records fall on dumps 39 and 40. SLIP_SPACING 2 and
+    # SLIP_THRESHOLD 0 from TB 418,000 then make a slip record at dumps 42
+    # and 44 after dumps that make no entry, and the record of dump 44 rests
+    # on the history word read after dump 41.
     return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
-                       slip_sample=371603, run_length=424000,
-                       stats_interval=1, slip_spacing=2, slip_threshold=10000,
-                       spacing_change=(36000, 0))
+                       slip_sample=361281, run_length=454800,
+                       stats_interval=1, slip_spacing=0, slip_threshold=10000,
+                       register_writes=((418000, 0x00F, 2), (418000, 0x006, 0)))
 
 
 def seed_idle():

@@ -65,7 +65,7 @@ class Scenario:
     slip_spacing: int = 10
     slip_threshold: int = DEFAULT_SLIP_THRESHOLD
     control: int = DEFAULT_CONTROL
-    spacing_change: object = None
+    register_writes: tuple = ()
 
 
 def make_satellite(channel, prn, doppler, a1c, a1p, a2p, delay, earliest_start):
@@ -116,7 +116,7 @@ def run(scenario, samples=None, gen=0, slip_test=engines.SlipTest):
         seed_rates = (sat.r1, sat.r2, sat.rc)
         loop = engines.LoopEngine(loop_gains, seed_rates)
         slip = slip_test(scenario.slip_spacing, scenario.slip_threshold,
-                         enabled=bool(scenario.control & 4), change=scenario.spacing_change)
+                         enabled=bool(scenario.control & 4), writes=scenario.register_writes)
         filt = engines.FilterEngine(filter_gains, scenario.stats_interval, scenario.control)
 
         def engine(dump, loop=loop, slip=slip):
@@ -168,11 +168,13 @@ def scenario_words(scenario):
     words[9] = scenario.slip_threshold
     words[10] = scenario.control
     words[11] = scenario.run_length
-    if scenario.spacing_change is None:
-        words[13] = MASK32
-    else:
-        words[12] = scenario.spacing_change[1]
-        words[13] = scenario.spacing_change[0]
+    # Up to two register writes during the run as (TB, address, value),
+    # the list ending with a TB of all ones
+    writes = list(scenario.register_writes)
+    assert len(writes) <= 2
+    for k, write in enumerate(writes):
+        words[12 + 3 * k:15 + 3 * k] = write
+    words[12 + 3 * len(writes)] = MASK32
     for k, sat in enumerate(scenario.satellites):
         base = 20 + 20 * k
         words[base:base + 18] = [

@@ -289,12 +289,24 @@ def check_slip_form(scenario, extended):
     return ok
 
 
+def spaced_slip():
+    """Slip case with two dumps per history entry, the spacing that the slip
+    test's form was chosen for."""
+    return replace(gen_cases.slip(), slip_spacing=2, register_writes=(), slip_threshold=12000,
+                   slip_sample=691590, run_length=733500)
+
+
+def step_only_slip():
+    """Slip case up to its register writes, with one slip record per channel."""
+    return replace(gen_cases.slip(), register_writes=(), run_length=418000)
+
+
 def sweep_slip_seeds(seeds, clean_length):
     """Slip scenario over other seeds, with a clean run for the noise floor."""
     ok = True
     floor = []
     for seed in seeds:
-        clean = gen_cases.slip()
+        clean = spaced_slip()
         clean.seed = seed
         clean.slip_sample = None
         clean.run_length = clean_length
@@ -302,7 +314,7 @@ def sweep_slip_seeds(seeds, clean_length):
         false = sum(len(r.slip.records) for r in results)
         floor.extend(abs(r) for result in results for _, r, full in result.slip.residuals if full)
 
-        stepped = gen_cases.slip()
+        stepped = spaced_slip()
         stepped.seed = seed
         before = 0
         after = []
@@ -378,15 +390,12 @@ def main():
     ok &= check_lane(workload, 36000)
     ok &= check_tracking(gen_cases.workload())
     ok &= check_slips(gen_cases.workload())
-    ok &= check_slips(gen_cases.slip())
-    ok &= check_slip_form(gen_cases.slip(), 460000)
+    ok &= check_slips(step_only_slip())
+    ok &= check_slip_form(step_only_slip(), 460000)
 
-    # Entries of one dump carry half the step of two-dump entries, so the
-    # second step of channel 4 stays under the slip case's threshold. The
-    # two-step check keeps the spacing of 2 and the threshold of 12,000.
-    spaced = replace(gen_cases.slip(), slip_spacing=2, spacing_change=None,
-                     slip_threshold=12000, slip_sample=691590, run_length=733500)
-    ok &= check_two_slips(spaced, 691590 + 40 * 10322, 1160000)
+    # Entries of one dump carry about half the step of two-dump entries, so
+    # the checks of two steps and of other seeds keep a spacing of 2
+    ok &= check_two_slips(spaced_slip(), 691590 + 40 * 10322, 1160000)
     ok &= sweep_slip_seeds(range(2, 8), 1600000)
     print("ALL PASS" if ok else "SOME FAILED")
     return 0 if ok else 1

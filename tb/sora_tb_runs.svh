@@ -1291,6 +1291,21 @@
   // slip: half-cycle L1 step, slip record, alarm and flag clearing
   // ==========================================================================
 
+  // Register writes that the scenario places between two dumps, as
+  // (TB, address, value) from word 12 on, up to a TB of all ones
+  int scenario_write = 0;
+
+  task automatic scenario_writes(longint bound);
+    int word;
+    word = 12 + 3 * scenario_write;
+    while (word + 2 < 20 && scenario[word] != 32'hFFFF_FFFF && longint'(scenario[word]) < bound) begin
+      wait_samples_until(tb_base + longint'(scenario[word]));
+      write_reg(12'(scenario[word + 1]), scenario[word + 2]);
+      scenario_write++;
+      word += 3;
+    end
+  endtask
+
   task automatic run_slip();
     logic [31:0] slips;
     longint      first_slip;
@@ -1314,15 +1329,10 @@
     wait_samples_until(last_start() + 16);
     check_all_states(STATE_TRACKING);
 
-    // Later SLIP_SPACING, written between two dumps
-    if (scenario[13] != 32'hFFFF_FFFF) begin
-      wait_samples_until(tb_base + longint'(scenario[13]));
-      write_reg(REG_SLIP_SPACING, scenario[12]);
-      check_reg(REG_SLIP_SPACING, scenario[12], 32'h0000_000F);
-    end
-
+    scenario_writes(first_slip);
     wait_samples_until(first_slip);
     alarm_forbidden = 1'b0;
+    scenario_writes(longint'(compare_limit));
     wait_samples_until(longint'(compare_limit) + 2000);
     while (expect_seen_count < expected_up_to(compare_limit) && pin_index < longint'(compare_limit) + 20000)
       @(negedge host_clk);
