@@ -79,9 +79,10 @@ def slip():
 
 
 def seed_idle():
+    # The run ends 552 samples after its single record, from dump 20
     sats = [sc.make_satellite(0, 12, 1250, 32, 22, 16, 0, 400)]
     return sc.Scenario(name="seed_idle", seed=3, satellites=sats, scintillation=False,
-                       slip_sample=None, run_length=220000,
+                       slip_sample=None, run_length=207000,
                        stats_interval=4, slip_spacing=1)
 
 
