@@ -84,23 +84,34 @@ are -T r1 and -T r2, which puts the signal phase at 0 at sample T.
 3. Scenarios
 ============
 
-The three scenarios are summarised below. Each writes the reset value of
-LOOP_GAINS (0x000B_0A0A), FILTER_GAINS 0x0000_0686, CONTROL 0x7 and
-STATS_INTERVAL 4.
+The four scenarios are summarised below. Each writes the reset value of
+LOOP_GAINS (0x000B_0A0A), FILTER_GAINS 0x0000_0686 and CONTROL 0x7. The slip
+scenario also lists two register writes during the run, which the model
+applies from the dump at their TB on.
 
-==========  ========  =============  ==========  =======  =========  ==========================================
-Scenario    Channels  Scintillation  Run length  Spacing  Threshold  Expected records
-==========  ========  =============  ==========  =======  =========  ==========================================
-workload    9         on             1,345,000   1        0x10000    108 of type 8, 27 of type 9
-slip        2         off            733,500     2        14,000     12 of type 8, 2 of type 9, 2 of type A
-seed_idle   1         off            220,000     1        0x10000    1 of type 8
-==========  ========  =============  ==========  =======  =========  ==========================================
+===========  ========  =============  ==========  =====  ==============  ==============  =================================
+Scenario     Channels  Scintillation  Run length  Stats  Spacing         Threshold       Expected records
+===========  ========  =============  ==========  =====  ==============  ==============  =================================
+workload     6         on             413,500     3      1               0x10000         18 of type 8, 6 of type 9
+record_full  6         on             496,100     2      1               0               18 of type 8, 6 of type 9,
+                                                                                         90 of type A
+slip         4         off            454,800     1      0, 2 from       10,000, 0 from  12 of type 8, 4 of type 9,
+                                                         TB 418,000      TB 418,000      12 of type A
+seed_idle    1         off            207,000     4      1               0x10000         1 of type 8
+===========  ========  =============  ==========  =====  ==============  ==============  =================================
 
-The workload gives 130 dumps per channel, so each channel sends 12 records of
-type 8 and 3 of type 9. Its length can be reduced for a slow simulator, and the
-expected records then shrink with it. In seed_idle the first 100 Hz sample, at
-dump 10, only initialises the filter engine, so the single type 8 record comes
-from dump 20 at TB 206,448.
+Each run ends shortly after the last record that its testbench run reads.
+In every scenario the first 100 Hz sample, at dump 10, only initialises the
+filter engine, so the first type 8 record comes from dump 20 (TB 206,448 in
+seed_idle). A STATS_INTERVAL below 2 acts as 2, and a SLIP_SPACING of 0 acts
+as 1.
+
+The slip test's form and threshold below were chosen with two dumps per
+history entry. The slip scenario now uses one dump per entry up to its step,
+and model/test_model.py still checks the form, two steps and other seeds on
+that two-dump variant of the scenario, with the step after sample 691,590
+and a threshold of 12,000. The slip scenario of the testbench is described in
+the Sora-Pissodes verification plan, section 2.12.
 
 =================
 4. Slip scenario

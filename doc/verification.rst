@@ -13,7 +13,9 @@ link, and compares every record that the chip sends with the records that the
 reference model lists for the same scenario. It was written from the
 Sora-Pissodes interface specification, without reference to the RTL beyond the
 port list of the top level. Each run is selected by ``+test=NAME`` and ends
-with the line ``BENCH PASS`` or ``BENCH FAIL``.
+with the line ``BENCH PASS`` or ``BENCH FAIL``. A run stops at its first error,
+so that a fault costs only the simulation that shows it, and ``+errors=N`` lets
+a run go on to N errors.
 
 =============
 1. Testbench
@@ -150,14 +152,16 @@ overrun                core_clk too slow for the samples, every word popped or c
 ============
 
 Every satellite of the workload scenario is seeded into its own channel with
-the scenario's gains, and the run lasts the scenario's run length. Every
-expected record must arrive and match. Once every channel has made its first
-dump, the run writes 1 to SLIP_FLAGS. The value is the park command and the
-address has bits 7:4 at 0, as the registers of channel 0 do, so a write that
-was taken as a park of channel 0 would restart its engines from their fresh
-state and its records would no longer match. No slip has occurred by then, so
-the write must change nothing. The run then
-reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
+the scenario's gains, and the run lasts the scenario's run length of 413,500
+samples, to dump 40 of the channels. STATS_INTERVAL is 3, so each channel
+sends 100 Hz records at dumps 20, 30 and 40 and a statistics record over
+three samples at dump 40. Every expected record must arrive and match. Once
+every channel has made its first dump, the run writes 1 to SLIP_FLAGS. The
+value is the park command and the address has bits 7:4 at 0, as the registers
+of channel 0 do, so a write that was taken as a park of channel 0 would
+restart its engines from their fresh state and its records would no longer
+match. No slip has occurred by then, so the write must change nothing. The run
+then reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
 ``FIGURE loop_latency_cycles`` and ``FIGURE sample_overruns``. The latency must
 be exactly 32 core cycles, as the loop engine's schedule states, and the
 overrun count must be 0. RECORD_DROPS and LATE_RATES must be 0, and SLIP_FLAGS
@@ -271,21 +275,24 @@ track without raising a slip through its first dump.
 ===============
 
 The record_full case tracks the six satellites of the workload with a
-statistics record after every second 100 Hz sample, so that the model lists
-114 records in 1,500,000 samples. ``host_tx_ready`` is held low from the start
-of the samples. The buffer of 512 words holds 102 records, so six of the
-twelve records made between TB 1,341,882 and 1,341,889 find it full. Once
-they have been written, ``host_tx_ready`` toggles at random and RECORD_DROPS
-is read behind the record waiting on the pins. It must be at least 1 and must
-not exceed the number of records made beyond the 102 that fit.
+statistics record after every second 100 Hz sample and SLIP_THRESHOLD at 0.
+With SLIP_SPACING 1 the slip history is full after dump 33, and from dump 34 on
+every entry is tested, passes the threshold and makes a slip record, six per
+epoch. The model lists 114 records in 496,100 samples, 90 of them slip
+records. ``host_tx_ready`` is held low from the start of the samples. The
+buffer of 512 words holds 102 records, so the six records made between TB
+485,145 and 485,147 find it full. Once they have been written,
+``host_tx_ready`` toggles at random and RECORD_DROPS is read behind the record
+waiting on the pins. It must be at least 1 and must not exceed the number of
+records made beyond the 102 that fit.
 
 After two records have been sent, ready is held low again until the six
-records of TB 1,445,103 to 1,445,111 are due. They therefore meet a buffer
+records of TB 495,467 to 495,470 are due. They therefore meet a buffer
 with about two records of space while port B is reading, which is the case in
 which a read pointer that moved too early would let port A overwrite the word
 being read. From then on ready alternates in runs of 1 to 12 cycles until the
 buffer has drained and the link has been quiet for 64 cycles, at about TB
-1,460,000.
+509,000.
 
 Every delivered record must be a whole packet of 40 nibbles with status 0 and
 must match the model's record of the same channel, type and time. The records
@@ -347,7 +354,7 @@ kinds of write are placed there:
   dump, every rising ``smp_clk`` edge is followed by a stop, and the next edge
   comes 18 sample periods later. One word then enters the FIFO every 471 ns
   (about 56 core cycles), so the rate writes of the dump reach an idle lane in
-  empty frames. This is done for all 21 dumps within the run length, and the
+  empty frames. This is done for all 20 dumps within the run length, and the
   run fails if fewer than 5 were treated.
 
 The records are indexed by TB and the generator keeps its phase grid while the
@@ -358,12 +365,35 @@ the watchdog. LATE_RATES and RECORD_DROPS must read 0 at the end.
 =========
 
 The four satellites of the slip scenario are tracked on channels 0, 2, 4 and
-5, in both lanes, and an L1 phase step of
-0.3 cycle is applied at the scenario's sample. ``slip_alarm`` must stay low until
-the sample of the first expected slip record and must be high when a slip
-record arrives. All records must match the model. SLIP_FLAGS must show the
-channels that slipped, a write of 1 to the other bits must leave it unchanged,
-and a write of 1 to its set bits must clear it and drop ``slip_alarm``.
+5, in both lanes, and an L1 phase step of 0.3 cycle is applied at the
+scenario's sample. SLIP_SPACING is 0, which acts as 1, so the history is full
+after dump 33, and entries 34 and 35 are tested clean before the step, which
+comes right after dump 35. Entries of one dump carry about half the step of
+two-dump entries, so SLIP_THRESHOLD is 10,000. The slip records fall on dumps
+39 and 40. ``slip_alarm`` must stay low until the sample of the first expected
+slip record and must be high when a slip record arrives.
+
+At TB 418,000, between dumps 40 and 41, the run writes SLIP_SPACING 2 and
+SLIP_THRESHOLD 0. Dumps 41 and 43 then add to an entry without testing it,
+and dumps 42 and 44 each make a slip record whatever their residual. The
+record of dump 44 rests on the oldest history word, read at dump 42, which a
+history write enabled at dump 41, a dump without an entry, would have
+overwritten. The run ends after dump 44, at 454,800 samples. STATS_INTERVAL is
+1, which acts as 2, so statistics records are made at dump 30. All 28 records
+must match the model.
+SLIP_FLAGS must show the channels that slipped, a write of 1 to the other bits
+must leave it unchanged, and a write of 1 to its set bits must clear it and
+drop ``slip_alarm``.
+
+The case's register writes are listed in scenario words 12 to 19 as TB,
+address and value, and the model applies each from the dump at that TB on.
+In the model's own checks, seed 1 gives exactly one slip record per channel
+for the step. Without a step, one dump per entry gave residuals of at most
+5,869 (1,690 rms) over 1,600,000 samples of seeds 1 to 7, against the
+threshold of 10,000. The model's checks of two steps and of seeds 2 to 7
+keep two dumps per entry and a threshold of 12,000, because with one dump
+per entry a step is sometimes flagged one entry late or split over two
+records.
 
 2.13 overrun
 ============
@@ -395,67 +425,97 @@ word is dropped, since a stopped core cannot see two overruns as two.
 ==========
 
 The results below come from Verilator 5.046 on the RTL with CHANNELS = 6, the
-workload case of 540,000 samples, the slip case of 733,500 samples and the
-record_full case of 1,500,000 samples. The wall times are those of the
-sign-off bench's own build in run r18, where the eleven runs went beside the
-other sign-off checks at ten jobs on a 15-core machine, and record_full's is
-that of the same bench in the coverage check of that sign-off. They vary by
-about 20 % from run to run on one machine (runs r14 and r16), and run r18 ran
-on a machine that simulated this design two to three times as fast as that of
-the earlier runs.
+workload case of 413,500 samples, the slip case of 454,800 samples, the
+seed_idle case of 207,000 samples and the record_full case of 496,100 samples.
+The wall times are those of the sign-off bench's own build in run r20
+(``signoff run signoff/sora_pissodes.toml --only bench -j 6`` on six cores of a
+15-core machine, with nothing else running), and record_full's is that of the
+same build run alone on one core. They vary by about 20 % from run to run on
+one machine (runs r14 and r16).
 
 =====================  ==========  ========  ======  ==========================================================
 Run                    Simulated   Wall      Result  Notes
 =====================  ==========  ========  ======  ==========================================================
-workload               14.3 ms     14.1 s    pass    30 of 30 records, loop_latency_cycles 32,
+workload               10.96 ms    10.9 s    pass    24 of 24 records, loop_latency_cycles 32,
                                                      sample_overruns 0, QUEUE_WAIT_MAX 150
 idle                   0.40 ms     0.3 s     pass
 requests               0.10 ms     0.1 s     pass    TIMEBASE 57 then 168 in test mode
-reset_core             5.9 ms      5.8 s     pass    record of channel 4 aborted after 20 nibbles
-reset_sample           0.49 ms     0.5 s     pass
-reset_link             5.6 ms      5.4 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
-reset_por              0.74 ms     0.8 s     pass
-record_full            38.2 ms     37.9 s    pass    106 of 114 records, RECORD_DROPS 6 after the overflow
-                                                     and 8 at the end (2 of the 6 late records lost)
-epochs_park_reseed     5.7 ms      5.7 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
-seed_idle              6.0 ms      5.3 s     pass    1 of 1 record
-slip                   19.3 ms     19.5 s    pass    32 of 32 records
-overrun                0.59 ms     0.5 s     pass    1,684 overruns of 20,747 words, 8 popped after
+reset_core             5.94 ms     5.9 s     pass    record of channel 4 aborted after 20 nibbles
+reset_sample           0.49 ms     0.6 s     pass
+reset_link             5.56 ms     5.4 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
+reset_por              0.74 ms     0.7 s     pass
+record_full            13.40 ms    13.9 s    pass    111 of 114 records, RECORD_DROPS 6 after the overflow
+                                                     and 9 at the end (3 of the 6 late records lost)
+epochs_park_reseed     5.75 ms     5.6 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
+seed_idle              5.69 ms     5.1 s     pass    1 of 1 record, 20 dumps with sparse samples
+slip                   12.02 ms    11.4 s    pass    28 of 28 records
+overrun                0.59 ms     0.4 s     pass    1,684 overruns of 20,747 words, 8 popped after
                                                      each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
 
-The eleven runs other than record_full take 58 s together in run r18, above
-the 40 s that the sign-off bench aims at, and record_full alone takes about
-38 s. Over the sign-off runs r06 to r16, on the earlier machine, the eleven
-runs took 107 to 157 s, and record_full about 117 s. Verilator simulates this
-design at 0.97 to 1.29 ms per second in the build of run r18, and at 0.28 to
-0.53 ms per second in that of run r16. In run r19, on a machine as slow as
-the earlier one, the eleven runs took 122 s together, slip alone 39.7 s, at
-0.41 to 0.76 ms per second. A profile of the
-requests run of the r14 bench binary (valgrind's callgrind, instructions
-counted) found one time step for each clock edge, 365 per simulated
-microsecond, and 3.55 passes of the active region per step. The active region
-took 82 % of the instructions: the evaluation of 196 edge triggers, most of
-them on the outputs of the design's 168 clock gates, alone took 31 %, and
-most of the rest went to the logic evaluated there, the clock gates' latches
-among it. Nonblocking updates took 16 %, and resuming the testbench's timed
-processes 6 %. Any run that must see a record needs 20
-epochs, about 206,000 samples, the slip case needs 67 epochs and record_full
-needs the 140 epochs of its late records.
+3.1 Run time
+============
+
+Verilator spends almost all of a run in the design. A profile of the workload
+run in run r20 (perf, 2,000 samples per second, on the bench of commit
+43dc6ef) gave the shares below. The clock gates' edge triggers and the logic
+that they wake take most of it, and the testbench's own share lies within the
+timed-process scheduling, most of which the three clock generators need in any
+case. A change of the testbench's monitors or processes can therefore gain
+little. The design's 168 clock gates cannot be changed from the testbench.
+
+=====================================================  ======
+Part                                                   Share
+=====================================================  ======
+trigger evaluation (``eval_triggers``)                 21 %
+active region logic outside the lanes                  38 %
+lane logic                                             16 %
+nonblocking updates                                    13 %
+timed processes, coroutines and their allocation       9 %
+other                                                  3 %
+=====================================================  ======
+
+The simulated time was cut instead. A record needs 20 epochs, about 206,000
+samples, because the filter engine's first 100 Hz sample, at dump 10, only
+initialises its state. The runs that see a record (reset_core, reset_link,
+epochs_park_reseed and seed_idle) are therefore at that bound, and the cases
+were shortened to what their checks read. A run also stops at its first
+error, which shortens every run of a caught mutant or fault that fails before
+the run's end. The changes and their effect in run r20 are listed below, with
+the bench of commit 43dc6ef run in the same way just before.
+
+==========================================================  ==================  ==================
+Change                                                      Before              After
+==========================================================  ==================  ==================
+workload: STATS_INTERVAL 3, ends after dump 40              14.27 ms, 13.8 s    10.96 ms, 10.9 s
+slip: SLIP_SPACING 0, then 2 with SLIP_THRESHOLD 0          19.31 ms, 18.4 s    12.02 ms, 11.4 s
+seed_idle: ends after its record of dump 20                 6.04 ms, 5.4 s      5.69 ms, 5.1 s
+record_full: SLIP_THRESHOLD 0, ends after dump 48           38.24 ms, 38.9 s    13.40 ms, 13.9 s
+eleven runs of the sign-off bench                           56 s                46 s
+sign-off mutants item (``-j 6``)                            1,184 to 1,306 s    624 s
+==========================================================  ==================  ==================
+
+The mutants item before the change is that of the sign-off runs up to r18,
+at ten jobs. Of the 45 mutants caught in run r20, most fail a run at its
+first record or its end, so the early stop shortens mainly the runs of the
+fast failures. The eleven runs still take more than the 40 s aimed at, and
+the four runs at the 20-epoch bound alone take about 22 s.
 
 Every run, with all of the checks above, also passes in the four-state
-simulator (``make bench-4state`` at commit 7690f34). There the bench fails an
-unknown value on any output that it judges. The twelve runs took about 8.5
-minutes on four threads, of which record_full took 209 s and workload 95 s.
+simulator (``make bench-4state`` at commit 546ab57, run r20), with the same
+simulated times and records as in Verilator. There the bench fails an unknown
+value on any output that it judges. The twelve runs took 118 s on four
+threads, against about 8.5 minutes with the longer cases (commit 7690f34).
 The same target fails the requests run on a copy of the design whose output
-pad cell has an open input (``make bench-4state-bad``):
+pad cell has an open input (``make bench-4state-bad``), now at its first
+error:
 
 .. code-block:: text
 
-   ERROR 343.1 ns requests: host_tx_valid or host_tx_data unknown
+   ERROR 330.4 ns requests: time_mark is z as the core leaves reset
 
 Those two checks were run in Verilator through the sign-off bench with all
-eleven runs passing and the simulated times above unchanged. Each was also run
+eleven runs passing and the simulated times of that bench unchanged. Each was also run
 once against a copy of the RTL with the fault that it targets. With a write
 of 1 to any address setting the fresh flags of the channel in address bits
 7:4, the workload run failed with four 100 Hz records and one statistics
@@ -526,6 +586,25 @@ found it caught:
 
    PASS  faults       2 of 2 items passed, 132 s
    s5_write_reprocess: caught by bench:run/test=seed_idle: BENCH FAIL seed_idle: 2 errors
+
+With the stop at the first error, the sign-off check of run r20
+(``signoff run signoff/sora_pissodes.toml --only faults,coverage,mutants -j 6``)
+found both planted faults caught, each at its first error. seed_idle now
+stops at 5.6 ms, at the record that the model does not list:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 73 s
+   mark_before_pop: caught by bench:run/test=reset_core: BENCH FAIL reset_core: stopped at the first error
+   s5_write_reprocess: caught by bench:run/test=seed_idle: BENCH FAIL seed_idle: stopped at the first error
+   ERROR 5613303.1 ns seed_idle: record not in the expected list: 80000000 00032656 00000000 00000000 160d8830
+
+The same check gave lines at 98.7 % and branches at 96.5 %, 90 % of the
+mutants over all modules (27 of 30) and 95 % in control logic (19 of 20), the
+same figures with the eleven runs alone, without record_full. Its survivors
+are the four of section 4. The mutant of the slip test's history enable held
+on, which the earlier two-dump slip case caught, is caught by the record of
+dump 44 (section 2.12).
 
 ===========================
 4. Faults without a check

@@ -179,9 +179,9 @@ reason = "the scan chains' last flops drive scan_out, which carries nothing in f
 # ----------------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------------
-# The full-buffer run needs about 110 epochs of records, so it alone takes as
-# long as the other ten runs together; it counts for coverage and mutants but
-# is kept out of the gate-level repeats.
+# The full-buffer run needs 48 epochs, with a slip record from every channel at
+# every dump from the 34th on. It counts for coverage and mutants but is kept
+# out of the gate-level repeats.
 [[extra_bench]]
 top      = "sora_tb"
 files    = ["tb/sora_tb.sv"]
