@@ -496,9 +496,9 @@ sign-off mutants item (``-j 6``)                            1,184 to 1,306 s    
 ==========================================================  ==================  ==================
 
 The mutants item before the change is that of the sign-off runs up to r18,
-at ten jobs. Of the 45 mutants caught in run r20, most fail a run at its
-first record or its end, so the early stop shortens mainly the runs of the
-fast failures. The eleven runs still take more than the 40 s aimed at, and
+at ten jobs. Of the 46 mutants caught in run r20, 21 failed their last run
+before 90 % of its simulated time, where the stop at the first error ends
+it, and 25 failed in the checks at or near the run's end. The eleven runs still take more than the 40 s aimed at, and
 the four runs at the 20-epoch bound alone take about 22 s.
 
 Every run, with all of the checks above, also passes in the four-state
