@@ -11,6 +11,9 @@ TYPE_PHASE = 0x8
 TYPE_STATS = 0x9
 TYPE_SLIP = 0xA
 
+REG_SLIP_THRESHOLD = 0x006
+REG_SLIP_SPACING = 0x00F
+
 
 def wrap_signed(x, bits):
     x &= (1 << bits) - 1
@@ -144,8 +147,9 @@ class LoopEngine:
 # ----------------------------------------------------------------------------
 
 class SlipTest:
-    def __init__(self, spacing, threshold, enabled=True):
+    def __init__(self, spacing, threshold, enabled=True, writes=()):
         self.spacing = spacing if spacing else 1
+        self.writes = list(writes)
         self.threshold = threshold
         self.enabled = enabled
         self.fresh = True
@@ -161,6 +165,14 @@ class SlipTest:
         return 0 if den == 0 else divide_toward_zero(num, den)
 
     def __call__(self, d):
+        # Host writes of SLIP_SPACING and SLIP_THRESHOLD, each for the dumps
+        # from its TB on
+        for time, address, value in self.writes:
+            if d.time >= time and address == REG_SLIP_SPACING:
+                self.spacing = value if value else 1
+            if d.time >= time and address == REG_SLIP_THRESHOLD:
+                self.threshold = value
+
         if self.fresh:
             self.prev1 = d.ph1
             self.prev2 = d.ph2
