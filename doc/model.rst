@@ -155,9 +155,12 @@ slip record, entry 35, largest                         21,353
 NCO phases only, entries 34 and 35, largest            12,017
 =====================================================  ===============
 
-The threshold of 14,000 is 6.3 times the clean rms and 2.1 times the largest
+A threshold of 14,000 is 6.3 times the clean rms and 2.1 times the largest
 clean residual, and no seed gives a record before the step. Every seed gives
-exactly one record per channel, at dump 71.
+exactly one record per channel, at dump 71. The checks of model/test_model.py
+run this two-dump variant at 12,000, which is 5.4 times the clean rms and
+still below the smallest slip record. The testbench's slip scenario, with
+one dump per entry, uses 10,000 (section 3).
 
 4.3 Form of the geometry-free value
 ===================================
