@@ -54,8 +54,17 @@ if {[llength $gates]} {
 report_stage 5_skew
 
 # -----------------------------------------------------------------------------
-# A round of repair where paths still miss on the extracted wires
+# A round of repair where paths still miss on the extracted wires, with a
+# wider hold margin at the SRAM inputs
 # -----------------------------------------------------------------------------
+
+# Sign-off times hold at the SRAM inputs tighter than these wires do, so the
+# SRAM clock pins carry more hold uncertainty while hold is repaired here.
+set sram_clock_pins [get_pins *u_macro/?_CLK]
+if {![llength $sram_clock_pins]} {
+    error "branch delay: no SRAM clock pins"
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 
 set setup_misses [expr {[sta::worst_slack -max] < 0.0}]
 set hold_misses  [expr {[sta::worst_slack -min] < 0.0}]
@@ -75,6 +84,9 @@ if {$setup_misses || $hold_misses} {
     global_connect
     detailed_route -output_drc $reports/5_skew_eco.drc.rpt -verbose 1
     extract_wires 5_skew_eco
+}
+unset_clock_uncertainty -hold $sram_clock_pins
+if {$setup_misses || $hold_misses} {
     report_stage 5_skew_eco
 }
 

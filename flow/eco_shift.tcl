@@ -10,9 +10,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# The clock tree repair on extracted wires moves the shift paths' clock
-# arrivals after their hold repair at the tree stage (run r06: scan_in[3]
-# to its first flop, -0.064 ns at the slow corner in sign-off).
+# Clock tree changes after the tree stage, now the branch buffers, move the
+# shift paths' clock arrivals after their hold repair there (run r06, with a
+# repair of the routed tree: scan_in[3] to its first flop, -0.064 ns at the
+# slow corner in sign-off).
 extract_wires 5_shift
 report_stage 5_shift
 

@@ -148,10 +148,21 @@ set dont_use_cells {
 set cts_cluster_size   8
 set cts_max_skew       0.25
 set cts_repair_skew    0.20
-set cts_buffers        {sg13g2_buf_8 sg13g2_buf_4}
+
+# sg13g2_buf_16 is allowed inside the tree, not only at its root. With
+# buf_8 and buf_4 alone the spans of 500 to 800 um toward lane 0 took
+# 0.2 to 0.26 ns a level, lane 0 became the latest branch, and every other
+# branch was padded to it (run r21).
+set cts_buffers        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_root_buffer    sg13g2_buf_16
 set hold_margin        0.1
 set eco_hold_margin    0.03
+
+# Hold uncertainty at the SRAM clock pins in the last func repair on
+# extracted wires: the constraints' 0.05 ns and 0.12 ns more. Sign-off timed
+# a data input of the record buffer at 0.052 ns where these wires gave
+# 0.114 ns (fast corner, run r21).
+set sram_hold_uncertainty 0.17
 
 # A gated branch whose earliest sink leads the earliest ungated sink by more
 # than branch_lead_min gets one buffer behind its gate: the first cell of
