@@ -483,24 +483,37 @@ registers.
 The routed database therefore gets one buffer behind each clock gate whose
 branch reaches its first register before the first ungated register does, or
 within 0.01 ns of it. The lead is measured at the slow corner alone with the
-derates, after the routed tree repair and before the shift hold repair, and
-the cell is the first of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` whose delay
-keeps the branch's latest sink within the latest of the tree. The database's
+derates, after routing and before the shift hold repair, and the cell is the
+first of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` whose delay keeps the branch's
+latest sink within the latest of the tree. The database's
 metal fill, which comes after, moved the ungated registers 0.054 ns later and
 the slip flags' registers only 0.033 ns, hence the 0.01 ns. The settings
 and the measured leads stand in ``flow/settings.tcl`` and the stage's report
 ``branch_delay.txt``.
 
-On the final layout (runs r16 to r19) four gates have such a buffer: those
-of the slip test, the loop engine, the control registers and the slip flags. The latest
-sink is still 2.744 ns from the pad, the skew is 0.526 ns, and no SRAM clock
-pin is more than 0.052 ns ahead of its registers. The earliest sinks are now
-ungated registers of the sample bus at 2.218 ns, and the latest are lane 0
-registers. The spread of the late arrivals alone is 0.260 ns, against the 0.30
-ns planned for the nominal spread, and the derates take most of the rest, so
-the skew target is met with 74 ps to spare. Only a shorter path to the lane 0
-registers, or a later one to the ungated registers beside the root, would gain
-more.
+On the layout of runs r16 to r19 four gates had such a buffer, the latest
+sink was 2.744 ns from the pad and the skew 0.526 ns. The latest sinks were
+lane 0 registers. Lane 0 is the gated unit farthest from the root, and its
+registers hang below two gates whose branches each span several hundred um.
+With ``sg13g2_buf_8`` and ``sg13g2_buf_4`` as the only tree cells each level
+of those spans took 0.2 to 0.26 ns, and the tree builder padded every other
+branch, the ungated registers of the sample bus among them, toward that
+latency.
+
+The tree is therefore built with ``sg13g2_buf_16`` as well, inside the tree
+and not only at its root (run r21). The routed tree is not repaired by the
+layout tool, because on this tree its repair made the latest branch later,
+and the branch buffers alone balance it. A moved SRAM clock pin can leave the
+tree net above its leaf with nine loads, one over the limit. The driver of
+such a net is then copied at its own level after the placed tree repair, and
+the copy takes the SRAM buffers.
+
+On the final layout of run r21 ten gates have a branch buffer. The latest
+sink is 2.465 ns from the pad and the skew is 0.490 ns, which leaves 110 ps
+to the target. The spread of the late arrivals alone is 0.243 ns. The
+earliest sink is a lockup latch in the slip test's branch, whose own latest
+registers leave no room for a buffer, and the latest are lane 1 registers. No
+SRAM clock pin is more than 0.085 ns ahead of its registers.
 
 ====================
 5. SRAM timing
@@ -554,6 +567,11 @@ driven from flops (the bit masks and delay selects are tied). That gives 426 to
 830 delay cells of 16.3 um2, or 7,000 to 13,600 um2, which is 0.7 to 2.3% of a
 standard-cell area of 0.6 to 1.0 mm2 and well under the 8% limit for hold
 buffers. An early SRAM clock reduces the need.
+
+Sign-off timed the hold of the record buffer's write data 0.062 ns tighter
+than the flow's extracted wires did (run r21). The last func repair on
+extracted wires therefore gives the SRAM clock pins 0.12 ns of hold
+uncertainty beyond the constraints' 0.05 ns.
 
 ================
 6. Floorplan
