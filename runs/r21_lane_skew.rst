@@ -153,10 +153,12 @@ final DEF, md5                     bbc76fd6          57380932
 ==============
 
 Only the sign-off checks of slack, electrical rules, clocks, routing and
-placement ran on the new layout, with the clock report and the hold cell
-check of the own checks. The rest of the sign-off, the other own checks
-(idle power among them), the kit's extra DRC rules and the workload power
-were not run. The SRAM hold uncertainty comes from one path's difference
+placement ran on the new layout. Of the own checks the clock report, the hold
+cell check, the equivalence check of the final netlist (``EQUIVALENT``) and
+the scan shift simulation (all 4 chains pass) ran and passed. The rest of the
+sign-off, the other own checks (idle power among them), the kit's extra DRC
+rules and the workload power were not run. The ECO stages, run again from the
+committed scripts, gave the same final DEF. The SRAM hold uncertainty comes from one path's difference
 between sign-off and the flow's extracted wires. The copy that splits the
 detrend SRAMs' net drives two buffers only, so those pins come earlier, and
 their lead over their registers rose to 0.085 ns, inside the 0.1 ns
