@@ -47,6 +47,10 @@ r18    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   c
                                                                                faster machine, DEF = r16
 r19    SIGNOFF PASS    +0.924    0    +0.079     0            0    1,249,706   clean checkout of f3e124c,
                                                                                DEF = r16, extra rules pass
+r20    function only   -         -    -          -            -    -           shorter cases, stop at the
+                                                                               first error, bench 46 s
+r21    layout trial    +0.941    0    +0.099     0            0    1,249,436   sg13g2_buf_16 in the clock
+                                                                               tree, skew 0.490 ns
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -76,6 +80,10 @@ File                       Runs
 ``r17_lane_write_step``    r17: seed_idle writes a lane in empty frames,
                            the planted fault of S-5 caught; r18, r19:
                            sign-off
+``r20_bench_time``         r20: testbench cases cut to what their checks
+                           read, a run stopped at its first error
+``r21_lane_skew``          r21: lane 0 as the latest clock branch, larger
+                           buffers in the tree, skew 0.490 ns
 =========================  ====================================================
 
 3. Reproducing a run

@@ -2,20 +2,20 @@ name,figure,value
 sora_pissodes,bench_idle_from_ns,180323
 sora_pissodes,bench_idle_to_ns,389763
 sora_pissodes,bench_load_from_ns,96523
-sora_pissodes,bench_load_to_ns,1.42611e+07
+sora_pissodes,bench_load_to_ns,1.09493e+07
 sora_pissodes,bench_loop_latency_cycles,32
 sora_pissodes,bench_sample_overruns,0
-sora_pissodes,cell_area_um2,1.24971e+06
+sora_pissodes,cell_area_um2,1.24944e+06
 sora_pissodes,core_area_um2,3.64401e+06
 sora_pissodes,die_area_um2,6.70271e+06
 sora_pissodes,excepted_endpoints,24796
 sora_pissodes,exceptions,24
-sora_pissodes,hold_slack_ns,0.078646
+sora_pissodes,hold_slack_ns,0.09857
 sora_pissodes,max_delays_ns,8.333
 sora_pissodes,multicycles,3
 sora_pissodes,period_ns,8.333
-sora_pissodes,power_mw,24.2421
-sora_pissodes,setup_slack_ns,0.923527
+sora_pissodes,power_mw,24.3861
+sora_pissodes,setup_slack_ns,0.941021
 sora_pissodes,synth_cells,51334
 sora_pissodes,timed_endpoints,74024
-sora_pissodes,wire_length_um,4.78322e+06
+sora_pissodes,wire_length_um,4.7937e+06
