@@ -9,19 +9,16 @@ Sora-Pissodes integration notes
 Sora-Pissodes (``sora_pissodes``) is one flat die of 2,588.96 um square on
 IHP SG13G2, with a core of 1,908.96 x 1,908.90 um inside a ring of 64 pads,
 sixteen on each side. It is signed off flat at 120 MHz in two modes, ``func``
-and ``shift`` (runs r18 and r19). This document gives what the package and the
+and ``shift`` (run r22, release 1.0 at commit 0e602f7, and the release run r23). This document gives what the package and the
 board must provide, how the chip starts and is tested, and the views handed
 over with their limits. The behaviour at the pins is given in the interface
 specification and the structure in the plan.
 
 The figures below name the run or build that made them. The hand-off files,
 the pinout, the clock report and the pictures are made by make targets from
-the final database and are made again on the release database. Those now in
-``doc/`` come from a draft build, made from synthesis to GDS with the flow of
-commit 43dc6ef and read by the generators of commit 9cfd00c, which change no
-layout step. Its cell area, clock sinks, insertion, skew and SRAM clock lead
-equal those of run r19, and the supply mesh picture of ``make image`` came out
-byte for byte equal to the committed one of run r16.
+the final database. Those in ``doc/`` come from the database of run r22, a
+fresh clone of commit 0e602f7 built from synthesis to GDS, whose final DEF
+equals that of the release run r23 byte for byte.
 
 ==========================
 1. Package and pad ring
@@ -77,7 +74,8 @@ The pitch is the side within the corner cells, 2,588.96 um less twice 320 um,
 divided by sixteen. The bond pads stand 63 to 133 um from the die edge on the
 west and south sides and 0.96 um further in on the east and north sides,
 because the pad rows keep whole 1 um I/O sites. The seal ring was measured on
-the sealed GDS of the draft build.
+the sealed GDS of a build of commit 43dc6ef, whose pad ring the later layouts
+keep.
 
 1.3 Supply pads
 ===============
@@ -108,7 +106,7 @@ north  4    4    3      2
 =====  ===  ===  =====  =====
 
 The static drop at the workload's power is 0.32 % (3.8 mV) on each core rail
-(run r19), against 3 %.
+(run r22), against 3 %.
 
 ==========
 2. Clocks
@@ -187,7 +185,7 @@ muxes at the roots of the ``core_clk`` and ``smp_clk`` trees then select
 ``host_clk``, every clock gate is held open, and every flop shifts on
 ``host_clk`` at 40 ns. The reset synchronisers are bypassed, so ``rst_n``
 reaches every flop directly and must be held high while shifting. Scan is full
-on the four chains below (draft build).
+on the four chains below (run r22).
 
 =====  ========  ==========  ======  =======================================================
 Chain  Input     Output      Flops   Lockup latch
@@ -213,7 +211,7 @@ Every budget counts from the clock edge at the chip's clock pin. The board
 load is 10 pF on every output, which is above the output pad's Liberty limit
 but within its delay tables. The budgets of the sample and host interfaces are
 listed below, and the sign-off timed them all with positive slack (setup
-+0.924 ns over the design, hold +0.079 ns, run r19).
++0.941 ns over the design, hold +0.099 ns, run r22).
 
 =====================================  ==========  ======  =========  =====
 Pins                                   Clock       Min     Max        Load
@@ -280,20 +278,20 @@ the derates and extracted parasitics, one row for each SRAM clock pin and each
 gated branch against the 3.5 ns insertion and 0.6 ns skew targets, and the
 ``smp_clk`` and ``host_clk`` trees with their own figures. It fails when a
 target is missed, and ``make clock-handoff-bad`` shows it failing against a
-skew target of 0.3 ns. The main figures are given below (draft build).
+skew target of 0.3 ns. The main figures are given below (run r22).
 
 =====================================  ========  ========  ========
 Figure                                 core_clk  smp_clk   host_clk
 =====================================  ========  ========  ========
 sinks                                  11,864    95        234
-insertion, latest late arrival         2.744 ns  1.428 ns  3.489 ns
-earliest early arrival                 2.218 ns  1.146 ns  3.068 ns
-skew                                   0.526 ns  0.281 ns  0.422 ns
-SRAM clock pin ahead of its registers  0.052 ns            0.072 ns
+insertion, latest late arrival         2.465 ns  1.317 ns  3.282 ns
+earliest early arrival                 1.975 ns  1.081 ns  2.853 ns
+skew                                   0.490 ns  0.235 ns  0.428 ns
+SRAM clock pin ahead of its registers  0.085 ns            0.095 ns
 =====================================  ========  ========  ========
 
-The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns`` (3.31
-and 1.05 ns in run r19) measure other things, and the report's last section
+The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns`` (3.09
+and 1.17 ns in run r22) measure other things, and the report's last section
 reads them from the report of the full sign-off run. ``clock_latency_ns`` is
 the largest of the mean clock arrivals at the registers on port paths, one for
 each clock, mode and corner, and comes from the 118 ``host_clk`` port
@@ -310,8 +308,8 @@ sessions: the LEF abstract and both Liberty models in OpenROAD 26Q2, and the
 netlist, SPEF and the SDC of each mode in OpenSTA 3.1.0 with the kit's slow
 Liberty. A view that cannot be read fails the target, and ``make
 handoff-readback-bad`` shows it failing on a slow Liberty model cut in half.
-On the views of the draft build every session ended without error and printed
-the results below.
+On the views of run r22 every session ended without error and printed the
+results below.
 
 =========================  ===================================================================
 View                       Read back
@@ -320,13 +318,13 @@ LEF abstract               macro sora_pissodes, class BLOCK, 2,588.96 x 2,588.96
                            (36 signals and the four supplies), 7 obstruction shapes
 Liberty, slow and fast     libraries sora_pissodes_slow and sora_pissodes_fast, 44 pins each
                            (the 36 signal bits and 8 buses), no LEF signal pin missing
-netlist                    198,115 instances and 36 ports, with the I/O fillers and corner
+netlist                    197,388 instances and 36 ports, with the I/O fillers and corner
                            cells as black boxes, which have no Liberty view
 SPEF                       every driver annotated but 35 SRAM outputs that drive nothing
                            (u_record_buf port A and u_loop_state bits 57 to 59)
 func SDC                   clocks core_clk, host_clk and smp_clk; worst setup slack
-                           +0.853 ns, hold +0.214 ns at the slow corner, no negative slack
-shift SDC                  clock host_clk; worst setup slack +2.148 ns, hold +0.214 ns
+                           +0.911 ns, hold +0.291 ns at the slow corner, no negative slack
+shift SDC                  clock host_clk; worst setup slack +2.369 ns, hold +0.136 ns
 =========================  ===================================================================
 
 Two warnings of ``check_setup`` were printed. In ``func`` it counts 11,959
@@ -338,8 +336,8 @@ disables the test inputs of both clock muxes and no path through the
 ``shift`` it counts two inputs without an input delay, ``test_mode`` and
 ``scan_en``, which the mode holds by case analysis. The slack above is on the
 flow's own extraction and the slow Liberty alone. The signed-off figures are
-the sign-off command's (setup +0.924 ns and hold +0.079 ns over every corner,
-run r19).
+the sign-off command's (setup +0.941 ns and hold +0.099 ns over every corner,
+run r22).
 
 6.4 DRC and LVS
 ===============
@@ -348,7 +346,8 @@ The sign-off's DRC and LVS treat the SRAMs, the I/O cells and the corner
 cells as black boxes, so the insides of these kit cells are not checked here. The full sign-off leaves the kit's extra DRC
 rules out at this size. They run on their own with ``make drc-extra-rules``
 (112 to 134 minutes, mostly on one core), and all 863 rules passed on the GDS
-of runs r16 and r19. A new GDS needs that run of its own.
+of runs r16 and r19. Their run on the GDS of r22 had not ended when this was
+written. A new GDS needs that run of its own.
 
 6.5 Pictures
 ============
@@ -378,8 +377,8 @@ side through the root buffer and the clock gates to every sink.
    :width: 640px
    :alt: Routed core_clk tree of sora_pissodes
 
-Both pictures were made by ``make image`` at commit 9cfd00c from the draft
-build, whose clock figures equal those of run r19.
+Both pictures were made by ``make image`` at commit 0e602f7 from the database
+of run r22.
 
 ====================
 7. Known limitations
@@ -388,10 +387,13 @@ build, whose clock figures equal those of run r19.
 The known limitations of the signed-off chip are listed below, each with the
 run that measured it.
 
-* The ``core_clk`` skew target is met with 74 ps to spare (0.526 ns against
-  0.6 ns, runs r16 to r19), after a buffer behind each clock gate whose branch
-  led the ungated registers. The margin was 5 ps before (run r14), and the
-  buffers' threshold was set from one layout's shift under metal fill.
+* The ``core_clk`` skew target is met with 110 ps to spare (0.490 ns against
+  0.6 ns, runs r21 and r22), with ``sg13g2_buf_16`` inside the tree and a
+  buffer behind each clock gate whose branch led the ungated registers. The
+  buffers' threshold was set from one layout's shift under metal fill (run
+  r15). The detrend SRAMs' clock pins lead their registers by 0.085 ns and the
+  record buffer's port B leads its ``host_clk`` registers by 0.095 ns, against
+  0.1 ns (run r22).
 * Nine registers of ``config_regs`` are listed as retimed. The register
   comparison with the RTL finds states in which their next states differ, and
   the equivalence check of the final netlist against the RTL proves every
@@ -399,7 +401,8 @@ run that measured it.
   compare points of the slip test rest on 20,000 random cycles rather than a
   proof (no run record names the run).
 * The bench catches 90 % of the mutants over all modules and 95 % of those in
-  control logic, with lines at 98.7 % and branches at 96.5 % (run r19). Four
+  control logic by its own eleven runs, with lines at 98.7 % and branches at
+  96.5 % (runs r22 and r23). Four
   mutants survive, each argued to be unobservable at the pins.
 * The first ``time_mark`` rise after a core reset must come within one sample
   and six core periods of the TB 0 word at the pins. The tightest release
@@ -410,7 +413,7 @@ run that measured it.
 * The kit's extra DRC rules run outside the full sign-off (section 6.4). On
   the layout of r09 they found TopVia2 under the passivation opening of every
   bond pad (rule Pad.kR, 9,216 markers, run r12), and all 863 rules pass on the
-  final GDS (runs r16 and r19).
-* The bench's runs take 58 s together in run r18 and 122 s in run r19, on
-  machines of different speed, against the 40 s aimed at, and the CI takes
-  1,307 to 1,556 s against 20 minutes. Neither changes the chip.
+  GDS of runs r16 and r19 (run r22 not ended when this was written).
+* The bench's eleven runs take 46 s together in run r20, against the 40 s
+  aimed at, and the CI took 1,565 s at its last measured landing against
+  20 minutes. Neither changes the chip.

@@ -508,9 +508,9 @@ tree net above its leaf with nine loads, one over the limit. The driver of
 such a net is then copied at its own level after the placed tree repair, and
 the copy takes the SRAM buffers.
 
-On the final layout of run r21 ten gates have a branch buffer. The latest
-sink is 2.465 ns from the pad and the skew is 0.490 ns, which leaves 110 ps
-to the target. The spread of the late arrivals alone is 0.243 ns. The
+On the final layout of runs r21 and r22 ten gates have a branch buffer. The
+latest sink is 2.465 ns from the pad and the skew is 0.490 ns, which leaves 110
+ps to the target. The spread of the late arrivals alone is 0.243 ns. The
 earliest sink is a lockup latch in the slip test's branch, whose own latest
 registers leave no room for a buffer, and the latest are lane 1 registers. No
 SRAM clock pin is more than 0.085 ns ahead of its registers.

@@ -51,6 +51,10 @@ r20    function only   -         -    -          -            -    -           s
                                                                                first error, bench 46 s
 r21    layout trial    +0.941    0    +0.099     0            0    1,249,436   sg13g2_buf_16 in the clock
                                                                                tree, skew 0.490 ns
+r22    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   clean checkout of 0e602f7,
+                                                                               record, DEF = r21
+r23    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   release bars passed,
+                                                                               release 1.0
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -84,6 +88,8 @@ File                       Runs
                            read, a run stopped at its first error
 ``r21_lane_skew``          r21: lane 0 as the latest clock branch, larger
                            buffers in the tree, skew 0.490 ns
+``r22_release``            r22 and r23: sign-off with the record and with
+                           the release bars, release 1.0
 =========================  ====================================================
 
 3. Reproducing a run
