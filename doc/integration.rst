@@ -345,9 +345,8 @@ run r22).
 The sign-off's DRC and LVS treat the SRAMs, the I/O cells and the corner
 cells as black boxes, so the insides of these kit cells are not checked here. The full sign-off leaves the kit's extra DRC
 rules out at this size. They run on their own with ``make drc-extra-rules``
-(112 to 134 minutes, mostly on one core), and all 863 rules passed on the GDS
-of runs r16 and r19. Their run on the GDS of r22 had not ended when this was
-written. A new GDS needs that run of its own.
+(112 to 135 minutes, mostly on one core), and all 863 rules passed on the GDS
+of runs r16, r19 and r22. A new GDS needs that run of its own.
 
 6.5 Pictures
 ============
@@ -413,7 +412,7 @@ run that measured it.
 * The kit's extra DRC rules run outside the full sign-off (section 6.4). On
   the layout of r09 they found TopVia2 under the passivation opening of every
   bond pad (rule Pad.kR, 9,216 markers, run r12), and all 863 rules pass on the
-  GDS of runs r16 and r19 (run r22 not ended when this was written).
+  GDS of runs r16, r19 and r22.
 * The bench's eleven runs take 46 s together in run r20, against the 40 s
   aimed at, and the CI took 1,565 s at its last measured landing against
   20 minutes. Neither changes the chip.

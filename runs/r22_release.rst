@@ -66,6 +66,13 @@ totals above.
 ===================
 
 The kit's extra DRC rules ran on the GDS of r22 alone (``make
-drc-extra-rules``), and had not ended when this record was written. The CI of the release commit was run on
+drc-extra-rules``, 135 minutes, mostly on one core) and passed, not on that of
+r23, whose DEF is the same:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8113 s
+
+The CI of the release commit was run on
 the same machine, not on the CI machine, with the extra rules running beside
 it: ``.ci/run`` passed in 563 s (mutants item 562 s, bench item 48 s).
