@@ -8,5 +8,8 @@
 name    = "sora_pissodes"
 include = ["signoff/sora_pissodes.limits.toml", "signoff/sora_pissodes.setup.toml"]
 
+# The same time-outs as the full sign-off (see signoff/sora_pissodes.toml)
+patience = 3
+
 [decks]
 extra_rules = true
