@@ -3,8 +3,32 @@
 # =============================================================================
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The sign-off level to build: sora_pissodes (release 1.0, six channels) or
+# sora_pissodes_ch9 (the nine-channel derivative). Each has its own design
+# description, sign-off configuration and build folder; release 1.0 keeps
+# design.json and build/ itself.
+LEVEL    ?= sora_pissodes
+ifeq ($(LEVEL),sora_pissodes)
+DESIGN   := design.json
 BUILD    := $(ROOT)/build
-CHANNELS ?= 6
+else
+DESIGN   := designs/$(LEVEL).json
+BUILD    := $(ROOT)/build/$(LEVEL)
+endif
+ifeq ($(wildcard $(ROOT)/$(DESIGN)),)
+$(error no design description $(DESIGN) for level $(LEVEL))
+endif
+
+# RTL files from the level's design description; the channel count from the
+# size package that it lists, which the top reads as its default
+RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/$(DESIGN)'))['files']))"))
+SIZE_FILE := $(filter $(ROOT)/rtl/size/%,$(RTL_FILES))
+CHANNELS  := $(shell sed -n 's/^ *localparam int CHANNELS *= *\([0-9]*\);.*/\1/p' $(SIZE_FILE))
+ifeq ($(words $(SIZE_FILE)) $(words $(CHANNELS)),1 1)
+else
+$(error $(DESIGN) must list one size package under rtl/size with its CHANNELS)
+endif
 
 .PHONY: all help
 all: gds
@@ -30,7 +54,7 @@ include scripts/checks.mk
 SIGNOFF_FLAGS ?=
 
 signoff: gds
-	signoff run signoff/sora_pissodes.toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

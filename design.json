@@ -1,6 +1,7 @@
 {
   "top": "sora_pissodes",
   "files": [
+    "rtl/size/sora_pissodes_size.sv",
     "rtl/sora_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

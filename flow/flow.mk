@@ -10,14 +10,13 @@ FLOW_BUILD  := $(BUILD)/flow
 SYNTH_DIR   := $(FLOW_BUILD)/synth
 LOGS        := $(FLOW_BUILD)/logs
 NETLIST     := $(SYNTH_DIR)/sora_pissodes.v
-RTL_FILES   := $(ROOT)/rtl/sora_pkg.sv $(filter-out $(ROOT)/rtl/sora_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
                RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 KIT         := $(PDK_ROOT)/ihp-sg13g2
 KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
-GDS         := $(FLOW_BUILD)/sora_pissodes.gds
+GDS         := $(FLOW_BUILD)/$(LEVEL).gds
 
-export ROOT FLOW_BUILD SYNTH_DIR NETLIST RTL_FILES SRAM_MACROS CHANNELS
+export ROOT LEVEL FLOW_BUILD SYNTH_DIR NETLIST RTL_FILES SRAM_MACROS CHANNELS
 
 FLOW_COMMON := $(ROOT)/flow/settings.tcl $(ROOT)/flow/common.tcl $(wildcard $(ROOT)/tools/hooks/*.tcl)
 FUNC_SDC    := $(ROOT)/constraints/func.sdc
@@ -44,11 +43,7 @@ gds:       $(GDS)
 # Synthesis
 # =============================================================================
 
-$(SYNTH_DIR)/channels: FORCE
-	@mkdir -p $(@D)
-	@echo $(CHANNELS) | cmp -s - $@ || echo $(CHANNELS) > $@
-
-$(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SYNTH_DIR)/channels
+$(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
 	@mkdir -p $(SYNTH_DIR)/units $(LOGS)
 	SYNTH_UNITS=0 $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	SYNTH_UNITS=1 SYNTH_DIR=$(SYNTH_DIR)/units $(SYNTHESIZE) > $(LOGS)/synth_units.log 2>&1 \
@@ -213,7 +208,7 @@ pinout-bad:
 # Clock trees for hand-off, with the sign-off command's own clock figures
 # read from the report of the last full run (make signoff), which must exist
 CLOCK_HANDOFF  ?= $(ROOT)/doc/clock_report.txt
-SIGNOFF_REPORT ?= $(BUILD)/signoff/sora_pissodes/report.json
+SIGNOFF_REPORT ?= $(ROOT)/build/signoff/$(LEVEL)/report.json
 
 clock-handoff:
 	$(call built,$(CLOCK_DB))

@@ -2,7 +2,7 @@
 // sora_pissodes.sv : chip top with pad ring
 // ----------------------------------------------------------------------------
 module sora_pissodes #(
-  parameter int CHANNELS = 6
+  parameter int CHANNELS = sora_size::CHANNELS
 ) (
   input  logic       core_clk,
   input  logic       smp_clk,

@@ -24,7 +24,7 @@ endef
 # Idle power against full load
 # =============================================================================
 
-SIGNOFF_CONFIG  := signoff/sora_pissodes.toml
+SIGNOFF_CONFIG  := signoff/$(LEVEL).toml
 POWER_WORKLOAD  := $(BUILD)/signoff_power_workload
 POWER_IDLE      := $(BUILD)/signoff_power_idle
 IDLE_POWER      := python3 $(ROOT)/scripts/idle_power.py

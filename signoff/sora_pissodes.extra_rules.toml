@@ -7,9 +7,15 @@
 # own.
 name    = "sora_pissodes"
 include = ["signoff/sora_pissodes.limits.toml", "signoff/sora_pissodes.setup.toml"]
+design  = "design.json"
 
 # The same time-outs as the full sign-off (see signoff/sora_pissodes.toml)
 patience = 3
 
 [decks]
 extra_rules = true
+
+[files]
+synth = "build/flow/synth/sora_pissodes.v"
+def   = "build/flow/5_final.def"
+gds   = "build/flow/sora_pissodes.gds"

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# sora_pissodes.setup.toml : design, files, modes, corners, timing budgets,
-# crossings, benches and faults of the flat chip, shared by its sign-off
-# configurations
+# sora_pissodes.setup.toml : modes, corners, timing budgets, crossings,
+# benches and faults of the flat chip, shared by the sign-off configurations
+# of both levels (sora_pissodes and sora_pissodes_ch9); each level's own file
+# names its design description and built files
 # ----------------------------------------------------------------------------
-design  = "design.json"
 
 # Power is measured on the workload's busy window by default. The idle check
 # runs the same item again with -D on the idle run and its quiet window.
@@ -11,11 +11,6 @@ design  = "design.json"
 power_run  = "test=workload"
 power_from = "load_from_ns"
 power_to   = "load_to_ns"
-
-[files]
-synth = "build/flow/synth/sora_pissodes.v"
-def   = "build/flow/5_final.def"
-gds   = "build/flow/sora_pissodes.gds"
 
 # The layout was made with the kit's technology, cell and I/O LEFs and the
 # flow platform's bond pad. The stock list lacks the I/O cells and the bond

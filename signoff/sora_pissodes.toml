@@ -2,6 +2,7 @@
 # sora_pissodes.toml : sign-off configuration of the flat chip
 # ----------------------------------------------------------------------------
 include = ["signoff/sora_pissodes.limits.toml", "signoff/sora_pissodes.setup.toml"]
+design  = "design.json"
 
 # Time-outs. The extraction of the top cell for LVS ran past its 60-minute
 # time-out in a clean-checkout sign-off of release 1.0 on an idle 15-core
@@ -18,3 +19,9 @@ patience = 3
 # signoff/sora_pissodes.extra_rules.toml (make drc-extra-rules).
 [decks]
 extra_rules = false
+
+[files]
+synth = "build/flow/synth/sora_pissodes.v"
+def   = "build/flow/5_final.def"
+gds   = "build/flow/sora_pissodes.gds"
+
