@@ -31,7 +31,7 @@ equiv:
 	$(call built,$(EQUIV_NETLIST))
 	$(call built,$(SYNTH_DIR)/stages)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOGS)
-	$(REFERENCE) --top sora_pissodes -G CHANNELS=$(CHANNELS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(REFERENCE) --top sora_pissodes $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 		--all-boxes --remove-port scan_out -o $(EQUIV_DIR)/in/ref_raw.v $(RTL_FILES) > $(LOGS)/equiv_ref.log 2>&1 \
 		|| { tail -20 $(LOGS)/equiv_ref.log; exit 1; }
 	python3 $(ROOT)/tools/netlist_for_equiv.py $(EQUIV_DIR)/in/ref_raw.v $(EQUIV_DIR)/in/ref.v

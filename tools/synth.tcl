@@ -4,7 +4,6 @@
 
 set root     $::env(ROOT)
 set out      $::env(SYNTH_DIR)
-set channels $::env(CHANNELS)
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count $::env(THREADS)
@@ -51,7 +50,8 @@ if {$::env(SYNTH_UNITS)} {
     }
 }
 
-read_rtl -top sora_pissodes -parameter CHANNELS=$channels {*}$::env(RTL_FILES)
+# CHANNELS is the top's default, from the level's size package among RTL_FILES
+read_rtl -top sora_pissodes {*}$::env(RTL_FILES)
 link_design sora_pissodes
 
 # Instantiated clock gates and pads stay, also a gate whose enable is constant
