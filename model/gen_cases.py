@@ -22,48 +22,70 @@ SCRATCH = os.path.join(ROOT, "build", "model")
 # Scenarios
 # ----------------------------------------------------------------------------
 
-def workload():
-    # prn, Doppler Hz, A1c, A1p, A2p, L2 delay
-    plan = [
-        (3, -4200, 30, 21, 15, 0),
-        (7, -3100, 26, 18, 13, 1),
-        (11, -1900, 34, 24, 17, -1),
-        (14, -650, 24, 17, 12, 2),
-        (18, 400, 32, 22, 16, -2),
-        (22, 1500, 28, 20, 14, 3),
-        (25, 2650, 36, 25, 18, -3),
-        (28, 3700, 26, 18, 13, 1),
-        (31, 4800, 30, 21, 15, 0),
-    ]
-    # CHANNELS is 6, so six of the nine satellites, spread over the Doppler
-    # range. Statistics every third 100 Hz sample put the first statistics
-    # records on dump 40 (TB 412,890 to 412,892), where the run ends.
-    plan = [plan[index] for index in (0, 2, 4, 5, 6, 8)]
+# prn, Doppler Hz, A1c, A1p, A2p, L2 delay
+WORKLOAD_PLAN = [
+    (3, -4200, 30, 21, 15, 0),
+    (7, -3100, 26, 18, 13, 1),
+    (11, -1900, 34, 24, 17, -1),
+    (14, -650, 24, 17, 12, 2),
+    (18, 400, 32, 22, 16, -2),
+    (22, 1500, 28, 20, 14, 3),
+    (25, 2650, 36, 25, 18, -3),
+    (28, 3700, 26, 18, 13, 1),
+    (31, 4800, 30, 21, 15, 0),
+]
+
+
+def tracking(name, plan):
+    # Statistics every third 100 Hz sample put the first statistics records
+    # on dump 40 (TB 412,890 to 412,892), where the run ends.
     sats = [sc.make_satellite(k, prn, doppler, a1c, a1p, a2p, delay, 200 + 83 * k)
             for k, (prn, doppler, a1c, a1p, a2p, delay) in enumerate(plan)]
-    return sc.Scenario(name="workload", seed=1, satellites=sats, scintillation=True,
+    return sc.Scenario(name=name, seed=1, satellites=sats, scintillation=True,
                        slip_sample=None, run_length=413500,
                        stats_interval=3, slip_spacing=1)
 
 
-def record_full():
+def workload():
+    # Six of the nine satellites at six channels, spread over the Doppler range
+    return tracking("workload", [WORKLOAD_PLAN[index] for index in (0, 2, 4, 5, 6, 8)])
+
+
+def workload_ch9():
+    return tracking("workload_ch9", WORKLOAD_PLAN)
+
+
+def buffer_fill(name, base, run_length):
     # The workload's satellites with statistics every second 100 Hz sample and
     # SLIP_THRESHOLD 0, so that every history entry from dump 34 on makes a
-    # slip record. About 110 records pile up behind a stalled host by dump 48.
-    base = workload()
-    return sc.Scenario(name="record_full", seed=base.seed, satellites=base.satellites,
-                       scintillation=True, slip_sample=None, run_length=496100,
+    # slip record, one per channel and dump.
+    return sc.Scenario(name=name, seed=base.seed, satellites=base.satellites,
+                       scintillation=True, slip_sample=None, run_length=run_length,
                        stats_interval=2, slip_spacing=1, slip_threshold=0)
 
 
-def slip():
-    # Four channels in both lanes, so a fault tied to one channel number or
-    # lane shows in the slip records. STATS_INTERVAL 1 acts as 2, which puts
-    # statistics records on dump 30.
-    sats = [sc.make_satellite(0, 5, -2300, 64, 45, 20, 1, 300),
-            sc.make_satellite(2, 19, 3300, 60, 42, 19, -2, 450),
-            sc.make_satellite(4, 9, 800, 62, 44, 20, 0, 380),
-            sc.make_satellite(5, 27, -900, 58, 41, 19, 2, 520)]
+def record_full():
+    # About 110 records pile up behind a stalled host by dump 48
+    return buffer_fill("record_full", workload(), 496100)
+
+
+def record_full_ch9():
+    # Nine records a dump fill the buffer at dump 41. The run length of the
+    # six-channel case is kept, so that every record that the run receives
+    # while the buffer drains is compared.
+    return buffer_fill("record_full_ch9", workload_ch9(), 496100)
+
+
+# Channel, prn, Doppler Hz, A1c, A1p, A2p, L2 delay, earliest start
+SLIP_PLAN = [
+    (0, 5, -2300, 64, 45, 20, 1, 300),
+    (2, 19, 3300, 60, 42, 19, -2, 450),
+    (4, 9, 800, 62, 44, 20, 0, 380),
+    (5, 27, -900, 58, 41, 19, 2, 520),
+]
+
+
+def phase_step(name, plan):
     # SLIP_SPACING 0 acts as 1, so the history is full after dump 33. The
     # step comes right after dump 35 of the channels (361,279 to 361,281), so
     # entries 34 and 35 are tested clean. With one dump per entry the loops
@@ -71,11 +93,26 @@ def slip():
     # and the slip records fall on dumps 39 and 40. SLIP_SPACING 2 and
     # SLIP_THRESHOLD 0 from TB 418,000 then make a slip record at dumps 42
     # and 44 after dumps that make no entry, and the record of dump 44 rests
-    # on the history word read after dump 41.
-    return sc.Scenario(name="slip", seed=1, satellites=sats, scintillation=False,
+    # on the history word read after dump 41. STATS_INTERVAL 1 acts as 2,
+    # which puts statistics records on dump 30.
+    sats = [sc.make_satellite(*satellite) for satellite in plan]
+    return sc.Scenario(name=name, seed=1, satellites=sats, scintillation=False,
                        slip_sample=361281, run_length=454800,
                        stats_interval=1, slip_spacing=0, slip_threshold=10000,
                        register_writes=((418000, 0x00F, 2), (418000, 0x006, 0)))
+
+
+def slip():
+    # Four channels in both lanes, so a fault tied to one channel number or
+    # lane shows in the slip records
+    return phase_step("slip", SLIP_PLAN)
+
+
+def slip_ch9():
+    # Two more channels, in slots 0 and 1 of the third lane, so that every
+    # slot is tested in two of the three lanes
+    return phase_step("slip_ch9", SLIP_PLAN + [(6, 14, 1900, 61, 43, 20, -1, 340),
+                                                (7, 23, -3600, 59, 42, 19, 1, 490)])
 
 
 def seed_idle():
@@ -87,7 +124,8 @@ def seed_idle():
 
 
 SCENARIOS = {"workload": workload, "record_full": record_full, "slip": slip,
-             "seed_idle": seed_idle}
+             "seed_idle": seed_idle, "workload_ch9": workload_ch9,
+             "record_full_ch9": record_full_ch9, "slip_ch9": slip_ch9}
 
 
 # ----------------------------------------------------------------------------

@@ -390,6 +390,8 @@ def main():
     ok &= check_lane(workload, 36000)
     ok &= check_tracking(gen_cases.workload())
     ok &= check_slips(gen_cases.workload())
+    ok &= check_tracking(gen_cases.workload_ch9())
+    ok &= check_slips(gen_cases.workload_ch9())
     ok &= check_slips(step_only_slip())
     ok &= check_slip_form(step_only_slip(), 460000)
 

@@ -127,14 +127,24 @@
       check_status(int'(sat_word(k, 0)), state, 32'd0);
   endtask
 
+  // Cases that fill every channel are made for each channel count. Those
+  // for a count other than six carry it in their names (workload_ch9).
+  function automatic string sized_case(string run);
+    if (channels == 6)
+      return run;
+    return $sformatf("%s_ch%0d", run, channels);
+  endfunction
+
   // Power on with the sample clock stopped, configure and seed every
   // satellite, then start the samples so that TB equals the sample index.
   task automatic start_scenario(string run, logic with_expected);
-    logic ready;
+    logic  ready;
+    string name;
     power_on(1'b0);
-    ready = load_scenario(run);
+    name  = sized_case(run);
+    ready = load_scenario(name);
     if (with_expected)
-      ready = load_expected(run) && ready;
+      ready = load_expected(name) && ready;
     if (!ready)
       finish_run();
     stim_start();
@@ -149,6 +159,17 @@
     compare_on    = with_expected;
     compare_limit = scenario[11];
   endtask
+
+  // A case that fills the chip seeds each channel once
+  function automatic void check_every_channel();
+    logic [15:0] seeded;
+    seeded = '0;
+    for (int k = 0; k < sats; k++)
+      if (sat_word(k, 0) < 32'd16)
+        seeded[sat_word(k, 0)] = 1'b1;
+    if (sats != channels || seeded != 16'((32'd1 << channels) - 1))
+      fail($sformatf("%0d satellites on channels %h, not one on each of %0d channels", sats, seeded, channels));
+  endfunction
 
   function automatic longint epoch_samples(int k);
     return longint'(10230.0 * 4294967296.0 / real'(rate_code[k]));
@@ -174,6 +195,7 @@
     int          wanted;
 
     start_scenario("workload", 1'b1);
+    check_every_channel();
     smp_running = 1'b1;
     wait_samples_until(last_start() + 16);
     check_all_states(STATE_TRACKING);
@@ -930,6 +952,7 @@
     int          quiet;
 
     start_scenario("record_full", 1'b1);
+    check_every_channel();
     lossy = 1'b1;
 
     // Overflow batch and late batch
@@ -1323,6 +1346,9 @@
       fail("the slip scenario lists no slip record");
       finish_run();
     end
+    for (int lane_number = 0; lane_number < (channels + 2) / 3; lane_number++)
+      if (slips[3 * lane_number +: 3] == 3'd0)
+        fail($sformatf("the slip scenario lists no slip record in lane %0d", lane_number));
     alarm_with_slips = 1'b1;
     alarm_forbidden  = 1'b1;
     smp_running = 1'b1;
