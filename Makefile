@@ -61,7 +61,7 @@ signoff: gds
 own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-bad \
 		power-runs check-idle-power check-idle-power-bad shift-sim xcheck xcheck-bad \
 		check-floorplan check-floorplan-bad bench-4state bench-4state-bad handoff \
-		pinout-bad clock-handoff-bad handoff-readback handoff-readback-bad
+		pinout-bad clock-handoff-bad handoff-readback handoff-readback-bad sram-hold sram-hold-bad
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_BUILD)/5_final.v
 
 # DRC of the built GDS with the kit's extra rules, which the full sign-off

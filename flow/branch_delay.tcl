@@ -30,6 +30,13 @@ if {[llength $gates]} {
     set count 0
     foreach entry $gates {
         lassign $entry gate cell
+        if {[string first / $gate] >= 0} {
+            # A single sink: the buffer drives that pin alone
+            insert_buffer -load_pins [get_pins $gate] -buffer_cell $cell \
+                -buffer_name clock_delay_$count -net_name clock_delay_net_$count
+            incr count
+            continue
+        }
         set inst [$block findInst $gate]
         if {$inst eq "NULL"} {
             error "branch delay: no clock gate $gate"

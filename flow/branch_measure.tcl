@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 # Sinks below a net, each with the clock gate above it, through the buffers
 # and inverters of the tree and the test clock mux
 proc branch_sinks {net gate} {
-    global sinks
+    global sinks parent_gate
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
@@ -39,6 +39,7 @@ proc branch_sinks {net gate} {
         if {[string match sg13g2_*lgcp* $master]} {
             if {$pin ne "CLK"} continue
             set output [[$inst findITerm GCLK] getNet]
+            dict set parent_gate [$inst getName] $gate
             if {$output ne "NULL"} {
                 branch_sinks $output [$inst getName]
             }
@@ -65,6 +66,7 @@ if {$pad eq "NULL"} {
     error "branch measure: no pad cell on core_clk"
 }
 set sinks {}
+set parent_gate [dict create]
 branch_sinks [[$pad findITerm p2c] getNet] ""
 
 # Earliest early and latest late arrival of each branch; "" is the ungated part
@@ -92,33 +94,98 @@ set latest [tcl::mathfunc::max {*}[dict values $late]]
 
 # A gate is listed where its branch leads the floor by more than
 # branch_lead_min, with the first cell whose largest delay keeps the
-# branch's latest sink within the latest of the tree.
+# branch's latest sink within the latest of the tree. A buffer behind a gate
+# also delays the gates below it (a lane's own gate and its banks' gates), so
+# the gates are taken from the top down, each with the delay of the buffers
+# above it.
+proc gate_depth {gate} {
+    global parent_gate
+    set depth 0
+    while {$gate ne ""} {
+        set gate [dict get $parent_gate $gate]
+        incr depth
+    }
+    return $depth
+}
+
+proc delay_above {gate} {
+    global parent_gate added
+    set delay 0.0
+    while {[set gate [dict get $parent_gate $gate]] ne ""} {
+        if {[dict exists $added $gate]} {
+            set delay [expr {$delay + [dict get $added $gate]}]
+        }
+    }
+    return $delay
+}
+
 set out [open $reports/branch_delay.txt w]
 puts $out [format "core_clk branches at the slow corner with derates: %d sinks, earliest ungated %.3f ns, latest %.3f ns" \
     [llength $sinks] $floor $latest]
 puts $out [format "%-64s %8s %8s %8s %s" gate early late lead buffer]
 set listed {}
-foreach gate [lsort [dict keys $early]] {
-    if {$gate eq ""} continue
-    set lead [expr {$floor - [dict get $early $gate]}]
-    set room [expr {$latest - [dict get $late $gate]}]
+set lines  {}
+set added [dict create]
+set gates [lsort [lsearch -all -inline -not -exact [dict keys $early] ""]]
+set gates [lsort -command {apply {{a b} {expr {[gate_depth $a] - [gate_depth $b]}}}} $gates]
+foreach gate $gates {
+    set above [delay_above $gate]
+    set lead [expr {$floor - [dict get $early $gate] - $above}]
+    set room [expr {$latest - [dict get $late $gate] - $above}]
     set choice none
     if {$lead > $branch_lead_min} {
         foreach {cell delay} $branch_delay_cells {
             if {$delay < $room} {
                 lappend listed [list $gate $cell]
+                dict set added $gate $delay
                 set choice $cell
                 break
             }
         }
     }
     if {$lead > $branch_lead_min - 0.05} {
-        puts $out [format "%-64s %8.3f %8.3f %8.3f %s" $gate [dict get $early $gate] [dict get $late $gate] $lead $choice]
+        lappend lines [format "%-64s %8.3f %8.3f %8.3f %s" $gate [dict get $early $gate] [dict get $late $gate] $lead $choice]
     }
 }
+
+# Single early sinks where the level asks for it: an SRAM clock pin or a
+# lockup latch that leads the floor gets its own buffer in the same way, with
+# the delay of the buffers above it
+if {$branch_delay_sinks} {
+    foreach sink $sinks {
+        lassign $sink pin gate
+        if {![string match *u_macro/?_CLK $pin] && ![string match scan_lockup_*/GATE_N $pin]} continue
+        set above 0.0
+        if {$gate ne ""} {
+            set above [delay_above $gate]
+            if {[dict exists $added $gate]} {
+                set above [expr {$above + [dict get $added $gate]}]
+            }
+        }
+        set e [get_property [get_pins $pin] arrival_min_rise]
+        set l [get_property [get_pins $pin] arrival_max_rise]
+        set lead [expr {$floor - $e - $above}]
+        set room [expr {$latest - $l - $above}]
+        set choice none
+        if {$lead > $branch_lead_min} {
+            foreach {cell delay} $branch_delay_cells {
+                if {$delay < $room} {
+                    lappend listed [list $pin $cell]
+                    set choice $cell
+                    break
+                }
+            }
+        }
+        if {$lead > $branch_lead_min - 0.05} {
+            lappend lines [format "%-64s %8.3f %8.3f %8.3f %s" $pin $e $l $lead $choice]
+        }
+    }
+}
+puts $out [join [lsort $lines] \n]
 close $out
 
+# In the order of the gates' names, as the buffers are named in that order
 set out [open $build/branch_delay.list w]
-puts $out $listed
+puts $out [lsort -index 0 $listed]
 close $out
 puts "branch measure: [llength $listed] gates get a delay buffer"

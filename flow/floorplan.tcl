@@ -88,6 +88,9 @@ source $::env(ROOT)/flow/clock_root.tcl
 # The scan swap runs before the grid exists, because the swap breaks on a
 # database that already holds supply wiring.
 source $::env(ROOT)/flow/scan_swap.tcl
+
+# Regions take their members after the swap, which makes new flop instances
+source $::env(ROOT)/flow/regions.tcl
 source $::env(ROOT)/flow/pdn.tcl
 
 flow_hook floorplan

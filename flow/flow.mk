@@ -57,7 +57,7 @@ $(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
 # =============================================================================
 
 $(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) \
-		$(addprefix $(ROOT)/flow/,floorplan.tcl pads.tcl macros.tcl clock_root.tcl scan_swap.tcl pdn.tcl)
+		$(addprefix $(ROOT)/flow/,floorplan.tcl pads.tcl macros.tcl regions.tcl clock_root.tcl scan_swap.tcl pdn.tcl)
 	@rm -f $(FLOW_BUILD)/reports/summary.txt
 	$(call layout,$(ROOT)/flow/floorplan.tcl,1_floorplan)
 
@@ -133,6 +133,12 @@ $(ROOT)/doc/layout_clock.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock
 # =============================================================================
 
 HANDOFF        := $(BUILD)/handoff
+
+# Hand-off views carry the level's name: the LEF macro, the netlist's top
+# module and the SPEF design take it here, the GDS top cell in rename_gds.py,
+# the Liberty library and cell in handoff.tcl
+RENAME_TOP     := sed -e 's/^MACRO sora_pissodes$$/MACRO $(LEVEL)/' -e 's/^END sora_pissodes$$/END $(LEVEL)/' \
+                      -e 's/^module sora_pissodes\b/module $(LEVEL)/' -e 's/^\*DESIGN "sora_pissodes"$$/*DESIGN "$(LEVEL)"/'
 HANDOFF_RUN    ?= a draft build
 HANDOFF_COMMIT := $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
 HANDOFF_SOURCE  = the final database of $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
@@ -145,11 +151,15 @@ handoff: $(GDS)
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) $(ROOT)/flow/handoff.tcl \
 			> $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(GDS) $(HANDOFF)/sora_pissodes.gds
-	cp $(FLOW_BUILD)/5_final.v $(HANDOFF)/sora_pissodes.v
-	cp $(FLOW_BUILD)/5_final.spef $(HANDOFF)/sora_pissodes.spef
-	cp $(FUNC_SDC) $(HANDOFF)/sora_pissodes_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/sora_pissodes_shift.sdc
+	$(RENAME_TOP) $(HANDOFF)/sora_pissodes.lef > $(HANDOFF)/$(LEVEL).lef.new
+	rm -f $(HANDOFF)/sora_pissodes.lef && mv $(HANDOFF)/$(LEVEL).lef.new $(HANDOFF)/$(LEVEL).lef
+	$(PINNED) klayout -zz -r $(ROOT)/flow/rename_gds.py -rd input=$(GDS) -rd output=$(HANDOFF)/$(LEVEL).gds \
+		-rd old_name=sora_pissodes -rd new_name=$(LEVEL) > $(LOGS)/handoff_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/handoff_gds.log; exit 1; }
+	$(RENAME_TOP) $(FLOW_BUILD)/5_final.v > $(HANDOFF)/$(LEVEL).v
+	$(RENAME_TOP) $(FLOW_BUILD)/5_final.spef > $(HANDOFF)/$(LEVEL).spef
+	cp $(FUNC_SDC) $(HANDOFF)/$(LEVEL)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/$(LEVEL)_shift.sdc
 	$(PINOUT) $(FLOW_BUILD)/5_final.def $(ROOT)/flow/settings.tcl --source "$(HANDOFF_SOURCE)" \
 		--rst $(HANDOFF)/pinout.rst --csv $(HANDOFF)/pinout.csv
 	$(MAKE) --no-print-directory clock-handoff CLOCK_HANDOFF=$(HANDOFF)/clock_report.txt
@@ -158,7 +168,7 @@ handoff: $(GDS)
 # The views in fresh sessions of OpenROAD (abstract and models) and OpenSTA
 # (netlist, SPEF and the SDC of each mode), as an integrator reads them
 handoff-readback:
-	$(call built,$(HANDOFF)/sora_pissodes_fast.lib)
+	$(call built,$(HANDOFF)/$(LEVEL)_fast.lib)
 	HANDOFF_DIR=$(HANDOFF) $(PINNED) openroad -exit -no_init $(ROOT)/flow/handoff_readback.tcl \
 		> $(LOGS)/handoff_readback.log 2>&1 || { tail -20 $(LOGS)/handoff_readback.log; exit 1; }
 	@grep -E "^(LEF|Liberty)" $(LOGS)/handoff_readback.log
@@ -171,11 +181,11 @@ handoff-readback:
 # The views with the slow Liberty model cut in half, which the read-back must
 # reject
 handoff-readback-bad:
-	$(call built,$(HANDOFF)/sora_pissodes_slow.lib)
+	$(call built,$(HANDOFF)/$(LEVEL)_slow.lib)
 	@mkdir -p $(FLOW_BUILD)/readback_bad
-	cp $(HANDOFF)/sora_pissodes.lef $(HANDOFF)/sora_pissodes_fast.lib $(FLOW_BUILD)/readback_bad/
-	head -c $$(( $$(wc -c < $(HANDOFF)/sora_pissodes_slow.lib) / 2 )) $(HANDOFF)/sora_pissodes_slow.lib \
-		> $(FLOW_BUILD)/readback_bad/sora_pissodes_slow.lib
+	cp $(HANDOFF)/$(LEVEL).lef $(HANDOFF)/$(LEVEL)_fast.lib $(FLOW_BUILD)/readback_bad/
+	head -c $$(( $$(wc -c < $(HANDOFF)/$(LEVEL)_slow.lib) / 2 )) $(HANDOFF)/$(LEVEL)_slow.lib \
+		> $(FLOW_BUILD)/readback_bad/$(LEVEL)_slow.lib
 	@if HANDOFF_DIR=$(FLOW_BUILD)/readback_bad $(PINNED) openroad -exit -no_init $(ROOT)/flow/handoff_readback.tcl \
 		> $(LOGS)/handoff_readback_bad.log 2>&1; then \
 		echo "the read-back passed a truncated Liberty model"; exit 1; \

@@ -8,6 +8,7 @@ source $::env(ROOT)/flow/common.tcl
 # corner's clock latencies.
 set corner $::env(HANDOFF_CORNER)
 set out    $::env(HANDOFF_DIR)
+set name   $::env(LEVEL)
 
 read_physical
 define_corners $corner
@@ -19,8 +20,8 @@ read_spef $build/5_final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
-write_timing_model -library_name sora_pissodes_$corner -corner $corner $out/sora_pissodes_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name -corner $corner $out/${name}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/sora_pissodes.lef
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
 }

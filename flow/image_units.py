@@ -62,6 +62,10 @@ for name, master, x, y, orient in re.findall(
     x, y = int(x) / dbu, int(y) / dbu
     cells[name.replace("\\", "")] = (master, pya.DBox(x, y, x + width, y + height))
 
+# A third lane only in the nine-channel level
+if any(name.startswith("u_core.g_lane[2].u_lane.") for name in cells):
+    UNITS.insert(2, ("g_lane[2].u_lane", "lane 2", 0xdaa520))
+
 # -----------------------------------------------------------------------------
 # Unit of each cell
 # -----------------------------------------------------------------------------

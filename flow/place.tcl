@@ -13,9 +13,22 @@ flow_hook place
 # First placement, then chains stitched by location
 # -----------------------------------------------------------------------------
 
+# Regions guide global placement only, up to region_stage (first or
+# incremental). Kept longer, they would hold every buffer and clock tree cell
+# that repair adds out of them.
+proc drop_regions {} {
+    foreach region [[ord::get_db_block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
 global_placement -density $place_density
+if {$region_stage eq "first"} {
+    drop_regions
+}
 source $::env(ROOT)/flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+drop_regions
 
 # -----------------------------------------------------------------------------
 # Repair and legalisation

@@ -79,8 +79,10 @@ set sram_rows {
 }
 
 # Channels between the rows, edge to edge of the macros: filter channel
-# between N1 and N2, loop channel between S2 and S1.
-set filter_channel     230.0
+# between N1 and N2, loop channel between S2 and S1. The nine-channel level
+# runs 13 more wires than the channel's adjusted tracks through its east
+# mouth, between the two detrend SRAMs (run r26), so it takes 30 um more.
+set filter_channel     [expr {$::env(LEVEL) eq "sora_pissodes_ch9" ? 260.0 : 230.0}]
 set loop_channel       280.0
 set halo_pin_edge      40.0
 set halo_other         20.0
@@ -134,6 +136,33 @@ set sync_first_stage   {*.stage1*}
 
 set signal_layers      Metal2-Metal5
 set place_density      0.60
+
+# Regions by level: name, units, area (regions.tcl). Release 1.0 has none.
+# In the nine-channel core the loop engine and slip test start in the west of
+# the loop channel and each lane in a column of the centre band, lane 0
+# westmost beside the sample bus. The regions hold only the first global
+# placement: kept through the timing-driven one, they took the wire length
+# from 5.83 to 6.77 m and the worst routing estimate from 1.1 to 5.8 times
+# the target (run r26).
+switch $::env(LEVEL) {
+    sora_pissodes_ch9 {
+        set unit_regions {
+            engines {u_loop_engine u_slip_test} loop_west
+            lane2   {g_lane[2]}                 band_column
+            lane1   {g_lane[1]}                 band_column
+            lane0   {g_lane[0]}                 band_column
+        }
+    }
+    default {
+        set unit_regions {}
+    }
+}
+if {[info exists ::env(UNIT_REGIONS)]} {
+    set unit_regions $::env(UNIT_REGIONS)
+}
+set region_stage       [expr {[info exists ::env(REGION_STAGE)] ? $::env(REGION_STAGE) : "first"}]
+set region_density     [expr {[info exists ::env(REGION_DENSITY)] ? $::env(REGION_DENSITY) : 0.65}]
+
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
@@ -161,7 +190,10 @@ set eco_hold_margin    0.03
 # Hold uncertainty at the SRAM clock pins in the last func repair on
 # extracted wires: the constraints' 0.05 ns and 0.12 ns more. Sign-off timed
 # a data input of the record buffer at 0.052 ns where these wires gave
-# 0.114 ns (fast corner, run r21).
+# 0.114 ns (fast corner, run r21). Over all 426 SRAM inputs the sign-off's
+# parasitics gave up to 0.109 ns less slack than these wires in release 1.0
+# (run r25) and up to 0.103 ns less in the nine-channel layout (run r26), so
+# both need 0.16 ns; make sram-hold compares the two on each layout.
 set sram_hold_uncertainty 0.17
 
 # A gated branch whose earliest sink leads the earliest ungated sink by more
@@ -174,8 +206,17 @@ set sram_hold_uncertainty 0.17
 # The database's metal fill, which comes later, moved the ungated registers
 # 0.054 ns later and the 6 registers of the slip flags' gate only 0.033 ns
 # (run r15), so a branch within 0.01 ns of the floor counts as leading.
-set branch_lead_min    -0.01
+# In the nine-channel layout the fill moved the floor 0.054 ns and the early
+# sinks of the 214 gated branches 0.026 ns less to 0.028 ns more than that
+# (run r26), so a branch within 0.03 ns of the floor counts as leading there.
+set branch_lead_min    [expr {$::env(LEVEL) eq "sora_pissodes_ch9" ? -0.03 : -0.01}]
 set branch_delay_cells {sg13g2_buf_1 0.11 sg13g2_buf_2 0.08}
+
+# SRAM clock pins and lockup latches that lead the floor get a buffer of their
+# own in the nine-channel level, where the record buffer's write clock led its
+# registers by 0.169 ns and a lockup latch set the earliest arrival (run r26).
+# Release 1.0 keeps its released layout without them.
+set branch_delay_sinks [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 
 # =============================================================================
 # Routing and finishing

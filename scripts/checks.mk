@@ -71,6 +71,40 @@ check-hold-buffers-bad:
 	@echo "the hold buffer check rejects every bad input"
 
 # =============================================================================
+# Hold uncertainty at the SRAM clock pins against sign-off's parasitics
+# =============================================================================
+
+# Hold slack at every SRAM input at the fast corner, under the flow's
+# extracted wires and under the last full sign-off's, in sessions of their
+# own. The setting must cover the constraints' 0.05 ns and the largest
+# difference. The -bad test holds a setting of 0.05 ns against the same data.
+SRAM_HOLD_DIR  := $(CHECKS_BUILD)/sram_hold
+SRAM_HOLD_SPEF ?= $(ROOT)/build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef
+SRAM_HOLD_SET   = $(shell sed -n 's/^set sram_hold_uncertainty *\([0-9.]*\).*/\1/p' $(ROOT)/flow/settings.tcl)
+SRAM_HOLD      := python3 $(ROOT)/scripts/sram_hold_compare.py
+
+.PHONY: sram-hold sram-hold-bad
+sram-hold:
+	$(call built,$(FLOW_BUILD)/5_final.odb)
+	$(call built,$(SRAM_HOLD_SPEF))
+	@mkdir -p $(SRAM_HOLD_DIR)
+	SRAM_HOLD_DB=$(FLOW_BUILD)/5_final.odb SRAM_HOLD_SPEF=$(FLOW_BUILD)/5_final.spef SRAM_HOLD_OUT=$(SRAM_HOLD_DIR)/flow.tsv \
+		$(LAYOUT) $(ROOT)/scripts/sram_hold_slack.tcl > $(LOGS)/sram_hold_flow.log 2>&1 \
+		|| { tail -20 $(LOGS)/sram_hold_flow.log; exit 1; }
+	SRAM_HOLD_DB=$(FLOW_BUILD)/5_final.odb SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) SRAM_HOLD_OUT=$(SRAM_HOLD_DIR)/signoff.tsv \
+		$(LAYOUT) $(ROOT)/scripts/sram_hold_slack.tcl > $(LOGS)/sram_hold_signoff.log 2>&1 \
+		|| { tail -20 $(LOGS)/sram_hold_signoff.log; exit 1; }
+	$(SRAM_HOLD) $(SRAM_HOLD_DIR)/flow.tsv $(SRAM_HOLD_DIR)/signoff.tsv --set $(SRAM_HOLD_SET) \
+		> $(SRAM_HOLD_DIR)/report.txt; status=$$?; cat $(SRAM_HOLD_DIR)/report.txt; exit $$status
+
+sram-hold-bad:
+	$(call built,$(SRAM_HOLD_DIR)/flow.tsv)
+	$(call expect_failure,$(SRAM_HOLD) $(SRAM_HOLD_DIR)/flow.tsv $(SRAM_HOLD_DIR)/signoff.tsv --set 0.05,sram_hold_low,FAIL)
+	@head -c 200 $(SRAM_HOLD_DIR)/flow.tsv > $(SRAM_HOLD_DIR)/cut.tsv
+	$(call expect_failure,$(SRAM_HOLD) $(SRAM_HOLD_DIR)/cut.tsv $(SRAM_HOLD_DIR)/signoff.tsv --set 0.17,sram_hold_cut,FAIL)
+	@echo "the SRAM hold comparison rejects a setting below its need and a cut file"
+
+# =============================================================================
 # Four-state simulation from reset
 # =============================================================================
 
