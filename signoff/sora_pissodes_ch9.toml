@@ -24,3 +24,11 @@ extra_rules = false
 synth = "build/sora_pissodes_ch9/flow/synth/sora_pissodes.v"
 def   = "build/sora_pissodes_ch9/flow/5_final.def"
 gds   = "build/sora_pissodes_ch9/flow/sora_pissodes_ch9.gds"
+
+# Outline from the first floorplan of this level: a core of 2,078.88 by
+# 2,079.00 um at 52 % utilization of its own synthesis, and the 340 um ring,
+# so a die of 2,759 um a side (run r26). It stays here until the locked
+# limits carry it.
+[[goal]]
+figure = "die_area_um2"
+max    = 7612081
