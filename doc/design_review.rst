@@ -155,3 +155,39 @@ RC-5   The plan gave the first synthesis figures as  minor     The plan states t
        not yet stated, and sized the core with                 figures and the measured 8%.
        17.5% growth.
 =====  ============================================  ========  ====================================  ======================
+
+====================================
+4. Review of the nine-channel plan
+====================================
+
+The plan of the nine-channel derivative ``sora_pissodes_ch9`` (Sora-Pissodes
+architecture, section 9) was checked against the build of release 1.0 before
+its first synthesis. The findings are listed below.
+
+=====  ============================================  ========  ====================================  ======================
+Id     Failing case                                  Severity  Fix                                   Covered by
+=====  ============================================  ========  ====================================  ======================
+DR-17  Kept under ``sora_pissodes``, the             serious   A sign-off level of its own, with     sign-off of the
+       derivative would be held to the 1.0 cell                its locked limits, configuration,     derivative (run r28),
+       count and outline, overwrite the 1.0                    design description and build folder,  release 1.0 rebuilt
+       database in the one build folder, and hand              and its name on every hand-off view.  with its final DEF
+       off a GDS cell and LEF macro of the same                                                      unchanged (run r27)
+       name.
+DR-18  With the same RTL and no parameter in the     serious   A size package for each level         ``ID`` reads
+       design description, the bench, coverage,                (``rtl/size``), listed by its design  0x5350_0009 in the
+       mutants and equivalence would all run at                description, read by the top as the   derivative's bench,
+       six channels.                                           default of CHANNELS and by the        the nine-satellite
+                                                               build. The six-channel netlist is     workload, the
+                                                               byte-equal to that of the frozen      equivalence check of
+                                                               RTL.                                  each level
+DR-19  The centre band budget left out the loop      minor     The loop engine and slip test start   placement picture by
+       engine and slip test, which would raise it              in the west of the loop channel,      unit
+       to 73 % and split the lanes again.                      each lane in a column of the band,    (``doc/layout_units_ch9.png``),
+                                                               by regions found by query.            the floorplan check
+DR-20  Idle power was said to grow with the          minor     The plan states the cause: the third  idle power check of
+       sample bus fan-out.                                     lane's ungated write staging          the derivative (run
+                                                               register and its trunk.               r28)
+DR-21  Two configurations on every landing would     minor     In CI mutants run on release 1.0      CI time of the
+       break the CI time aim.                                  only; the derivative's run in its     landing
+                                                               own ``make signoff``.
+=====  ============================================  ========  ====================================  ======================

@@ -108,21 +108,24 @@ $(GDS): $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/merge_gds.py
 # Pictures
 # =============================================================================
 
-image: $(ROOT)/doc/layout.png $(ROOT)/doc/layout_units.png $(ROOT)/doc/layout_clock.png
+# Documents of a level other than release 1.0 carry its suffix (_ch9)
+DOC_SUFFIX := $(patsubst sora_pissodes%,%,$(LEVEL))
 
-$(ROOT)/doc/layout.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
+image: $(ROOT)/doc/layout$(DOC_SUFFIX).png $(ROOT)/doc/layout_units$(DOC_SUFFIX).png $(ROOT)/doc/layout_clock$(DOC_SUFFIX).png
+
+$(ROOT)/doc/layout$(DOC_SUFFIX).png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_FILE=$@ IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		$(PINNED) openroad -exit -no_init $(ROOT)/flow/image.tcl > $(LOGS)/image.log 2>&1 \
 		|| { tail -20 $(LOGS)/image.log; exit 1; }
 
-$(ROOT)/doc/layout_units.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_units.py
+$(ROOT)/doc/layout_units$(DOC_SUFFIX).png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_units.py
 	$(PINNED) klayout -zz -r $(ROOT)/flow/image_units.py -rd def_file=$(FLOW_BUILD)/5_final.def \
 		-rd image_file=$@ -rd image_width=1100 > $(LOGS)/image_units.log 2>&1 \
 		|| { tail -20 $(LOGS)/image_units.log; exit 1; }
 	@cat $(LOGS)/image_units.log
 
-$(ROOT)/doc/layout_clock.png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock.py
+$(ROOT)/doc/layout_clock$(DOC_SUFFIX).png: $(FLOW_BUILD)/5_final.odb $(ROOT)/flow/image_clock.py
 	$(PINNED) klayout -zz -r $(ROOT)/flow/image_clock.py -rd def_file=$(FLOW_BUILD)/5_final.def \
 		-rd image_file=$@ -rd image_width=1000 > $(LOGS)/image_clock.log 2>&1 \
 		|| { tail -20 $(LOGS)/image_clock.log; exit 1; }
@@ -142,7 +145,7 @@ RENAME_TOP     := sed -e 's/^MACRO sora_pissodes$$/MACRO $(LEVEL)/' -e 's/^END s
 HANDOFF_RUN    ?= a draft build
 HANDOFF_COMMIT := $(shell git -C $(ROOT) describe --always --dirty 2>/dev/null)
 HANDOFF_SOURCE  = the final database of $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
-PINOUT         := python3 $(ROOT)/scripts/pinout.py
+PINOUT         := python3 $(ROOT)/scripts/pinout.py --level $(LEVEL)
 
 .PHONY: handoff handoff-readback handoff-readback-bad pinout pinout-bad clock-handoff clock-handoff-bad
 handoff: $(GDS)
@@ -197,7 +200,7 @@ handoff-readback-bad:
 pinout:
 	$(call built,$(FLOW_BUILD)/5_final.def)
 	$(PINOUT) $(FLOW_BUILD)/5_final.def $(ROOT)/flow/settings.tcl --source "$(HANDOFF_SOURCE)" \
-		--rst $(ROOT)/doc/pinout.rst
+		--rst $(ROOT)/doc/pinout$(DOC_SUFFIX).rst
 
 # The final DEF with the pads of host_rx_data[0] and [1] swapped, which the
 # pinout must reject
@@ -217,7 +220,7 @@ pinout-bad:
 
 # Clock trees for hand-off, with the sign-off command's own clock figures
 # read from the report of the last full run (make signoff), which must exist
-CLOCK_HANDOFF  ?= $(ROOT)/doc/clock_report.txt
+CLOCK_HANDOFF  ?= $(ROOT)/doc/clock_report$(DOC_SUFFIX).txt
 SIGNOFF_REPORT ?= $(ROOT)/build/signoff/$(LEVEL)/report.json
 
 clock-handoff:
