@@ -416,3 +416,40 @@ run that measured it.
 * The bench's eleven runs take 46 s together in run r20, against the 40 s
   aimed at, and the CI took 1,565 s at its last measured landing against
   20 minutes. Neither changes the chip.
+
+=============================
+8. Nine-channel derivative
+=============================
+
+The derivative ``sora_pissodes_ch9`` is a second die of the same design with
+nine channels in three lanes. Its ports, pads and their order, package, lead
+numbering, clocks, modes, resets, test mode and interface budgets are those
+of sections 1 to 5. What differs at integration is listed below, from run r28
+(commit 596de43).
+
+==================================  ======================  ======================
+Item                                ``sora_pissodes``       ``sora_pissodes_ch9``
+==================================  ======================  ======================
+die                                 2,588.96 um square      2,759.00 um square
+pad pitch                           about 121.8 um          about 132.4 um
+bond pad centres                    ``doc/pinout.rst``      ``doc/pinout_ch9.rst``
+``ID`` register                     0x5350_0006             0x5350_0009
+channels, lanes                     6, 2                    9, 3
+workload power (bench workload)     24.39 mW                36.79 mW
+``core_clk`` insertion, skew        2.465 ns, 0.490 ns      2.809 ns, 0.574 ns
+==================================  ======================  ======================
+
+Every hand-off view carries the level's name: the GDS top cell, the LEF
+macro, the Liberty libraries and cell (``sora_pissodes_ch9_slow`` and
+``_fast``), the netlist's top module and the SPEF design, written by ``make
+LEVEL=sora_pissodes_ch9 handoff`` into ``build/sora_pissodes_ch9/handoff``.
+The signed-off GDS keeps the RTL top's name as its top cell, since the
+sign-off reads the cell by that name; the hand-off GDS is the same layout
+with the top cell renamed. In run r28 the hand-off stopped at the clock
+report, which finds the record buffer's ``host_clk`` read clock 0.165 ns ahead
+of its register (0.1 ns allowed); the committed ``doc/clock_report_ch9.txt``
+is that report, without the sign-off command's clock figures. The views that
+were written (LEF, Liberty, netlist, SPEF, SDCs) were read back: the LEF
+macro ``sora_pissodes_ch9`` of 2,759 um square with 40 pins, both Liberty
+libraries with every LEF signal pin, and the netlist of 242,507 instances. Channels 6 to 8 take the register addresses that the
+interface specification gives for channel numbers up to 15.

@@ -806,3 +806,71 @@ figure is the centre drop of a square sheet fed on its edges, 0.074 R I,
 doubled for the density of the lanes. The rail figure is i r s^2 / 8 for a
 rail of 0.307 ohm/um fed at both ends. The sign-off run states the drop
 from the pads with the workload's power.
+
+================
+8. Constraints
+================
+
+Both levels use the same two SDC files. The sign-off command counts 24
+exceptions in each: the four case analyses that set the mode (``test_mode``
+and ``scan_en``), sixteen path exceptions in ``func`` and four in ``shift``.
+The endpoints that each path exception covers, as the sign-off's audit of the
+slow corner counts them, are given below.
+
+==================================================  ============  ============  ==================================
+Exception (SDC line)                                1.0 (r25)     ch9 (r28)     Reason
+==================================================  ============  ============  ==================================
+multicycle to ``slip_alarm``, ``time_mark``         2 + 2         2 + 2         levels read by the board's
+(func 49, 50)                                                                   synchroniser, held for many cycles
+``pps_in`` bound and no hold (func 88, 89)          2 + 2         2 + 2         two-flop synchroniser
+``rst_n`` bound and no removal (func 93, 94)        32 + 32       32 + 32       reset synchronisers only
+``smp_clk`` to ``core_clk`` (func 101, 103)         14 + 14       14 + 14       Gray pointers and toggle
+``core_clk`` to ``smp_clk`` (func 106, 108)         8 + 8         8 + 8         read pointer and reset state
+``host_clk`` to ``core_clk`` (func 111, 113)        70 + 70       70 + 70       request FIFO pointer, reset holds
+``core_clk`` to ``host_clk`` (func 116, 118)        71 + 71       71 + 71       record and response pointers
+``host_clk`` to ``smp_clk`` (func 121, 123)         5 + 5         5 + 5         sample hold request
+``pps_in`` bound and no hold (shift 74, 75)         2 + 2         2 + 2         two-flop synchroniser
+``rst_n`` bound and no removal (shift 79, 80)       12,192 +      15,974 +      ``rst_n`` reaches every flop's
+                                                    12,192        15,974        reset pin directly in test mode
+total endpoints                                     24,796 of     32,360 of
+                                                    74,024        96,690
+==================================================  ============  ============  ==================================
+
+The crossing exceptions cover the same endpoints at both levels, since the
+channel count changes no crossing (section 3.4). Only the shift-mode bound on ``rst_n`` grows, with the
+flop count (12,183 and 15,965 flops, and their lockup latches and
+synchronisers). The multicycle paths to the two status outputs rest on the
+RTL assertions ``alarm_two_cycles`` and ``mark_two_cycles``.
+
+=============================
+9. Nine-channel derivative
+=============================
+
+The derivative ``sora_pissodes_ch9`` takes CHANNELS = 9 from its size
+package (``rtl/size``) and is laid out by the same scripts, with sizes and
+regions taken from its own netlist. Its first synthesis gave 1,237,152 um2 of
+standard cells and 231,735 um2 of scan swap, so the formula of section 6.1
+gives a core of 2,078.88 x 2,079.00 um and a die of 2,759 um square
+(7,612,081 um2, run r26), held as the goal ``die_area_um2`` of its sign-off
+configuration. The pad pitch is 132.4 um, and the rows of section 6.2 keep
+their order and orientations, with a filter channel of 260 um, 30 um more
+than in release 1.0, against the overflow that run r26 found at its east
+mouth.
+
+The loop engine and slip test are placed in the west of the loop channel and
+the open part of row S2, and each lane in a column of the centre band, lane 0
+westmost, by placement regions that take every cell of their units
+(``flow/regions.tcl``). The regions hold the first global placement only,
+which keeps each lane in one piece at 6 % more wire than no regions; kept
+through the timing-driven placement, they raised the routing estimate up to
+seven times its target (run r26).
+
+Two clock settings of release 1.0 were measured again on this layout (run
+r26). The fill moved the early sinks of the 214 gated branches between
+0.026 ns less and 0.028 ns more than the ungated floor, so a branch within
+0.03 ns of the floor gets a buffer at nine channels. The sign-off's
+parasitics gave up to 0.103 ns less hold slack than the flow's at the 426
+SRAM inputs, which 0.16 ns of hold uncertainty covers, and 0.17 ns is kept
+(``make sram-hold``). Single SRAM clock pins and lockup latches that lead the
+floor get a buffer of their own at this level. The results of run r28 are in
+the README's targets table.

@@ -6,9 +6,11 @@
 Sora-Pissodes verification plan
 ==================================
 
-The self-checking testbench ``sora_tb`` drives ``sora_pissodes`` through its
-pins only. It generates the antenna samples of a scenario with the algorithm of
-the Sora-Pissodes test stimulus, seeds and configures the chip over the host
+The self-checking testbench ``sora_tb`` drives the chip of either sign-off
+level through its pins only. The levels are release 1.0 with six channels
+(``sora_pissodes``) and the nine-channel derivative (``sora_pissodes_ch9``).
+The testbench generates the antenna samples of a scenario with the algorithm
+of the Sora-Pissodes test stimulus, seeds and configures the chip over the host
 link, and compares every record that the chip sends with the records that the
 reference model lists for the same scenario. It was written from the
 Sora-Pissodes interface specification, without reference to the RTL beyond the
@@ -93,7 +95,8 @@ sequence order. A record with a time after the run length is not compared. At
 the end every expected record up to the run length must have arrived. Runs in
 which records may be lost by design accept gaps in the sequence, but never a
 record that differs from the model. Every record, compared or not, must have
-status 0, a channel below CHANNELS and zero in its unused fields.
+status 0, a channel below the count read from ID (section 1.6) and zero in its
+unused fields.
 
 1.5 Port assertions
 ===================
@@ -115,6 +118,49 @@ lowers it for four more, because a reset that is low from time 0 gives the
 simulator no edge for the flops behind the reset synchronisers. The unknown
 checks and the transmit monitor start four host cycles into that reset, where
 every output must have been reset.
+
+1.6 Channel count and sized cases
+=================================
+
+The two levels share the RTL and differ only in the size package that sets
+CHANNELS, 6 for ``sora_pissodes`` and 9 for ``sora_pissodes_ch9``. Channels are
+grouped three to a lane, so the derivative has a third lane. The testbench sets
+no parameter and is the same for both. Every run reads ID after power-on and
+takes the channel count from bits 7:0 (0x5350_0006 or 0x5350_0009). Any value
+outside 0x5350_0006 to 0x5350_000C fails the run.
+
+The workload, record_full and slip cases fill the chip, so each is generated
+for each channel count by the same generator. At six channels the bench loads
+them under their own names, and at any other count it appends the count
+(``workload_ch9``). The runs that start from the workload case (workload,
+reset_core, reset_sample, reset_link and reset_por) therefore track nine
+satellites at nine channels. The other runs use the seed_idle case or no case
+and take their channel numbers from the count. The cases differ as listed
+below.
+
+============  ==========================================  ==========================================
+Case          Six channels                                Nine channels
+============  ==========================================  ==========================================
+workload      six of the nine planned satellites, spread  all nine planned satellites, on channels
+              over the Doppler range                      0 to 8
+record_full   the satellites of the workload case         the satellites of the nine-channel
+                                                          workload case
+slip          channels 0, 2, 4 and 5 (lanes 0 and 1)      the same, and channels 6 and 7 (lane 2)
+============  ==========================================  ==========================================
+
+Two checks guard against a case made for the wrong count. The workload and
+record_full runs fail unless the case seeds exactly one satellite on each
+channel, and the slip run fails unless the case lists a slip record in every
+lane. A missing case file fails the run as well. In the development runs at
+nine channels these checks failed with the six-channel cases put in place of
+the nine-channel ones, and the run failed with a case file missing.
+
+At six channels the bench loads the same files as before. In the development
+runs it printed the same lines for all twelve runs as the bench before the
+change, apart from file paths and CPU times. The committed six-channel workload
+and record_full case files were kept byte for byte. They differ from what the
+generator now writes in scenario words 12 and 13, the end of the register-write
+list, which only the slip run reads.
 
 =======
 2. Runs
@@ -144,30 +190,32 @@ epochs_park_reseed     coincident epochs, park with the dump queued, reseed     
                                                                                                S-6
 seed_idle              one channel seeded from full idle, records bit-exact, lane writes in    DR-1, DR-11, S-2,
                        empty frames                                                            S-5
-slip                   L1 phase step, slip record, alarm and flag clearing                     S-1
+slip                   L1 phase step, slip record in every lane, alarm and flag clearing       S-1
 overrun                core_clk too slow for the samples, every word popped or counted
 =====================  ======================================================================  ====================
 
 2.2 workload
 ============
 
-Every satellite of the workload scenario is seeded into its own channel with
-the scenario's gains, and the run lasts the scenario's run length of 413,500
-samples, to dump 40 of the channels. STATS_INTERVAL is 3, so each channel
-sends 100 Hz records at dumps 20, 30 and 40 and a statistics record over
-three samples at dump 40. Every expected record must arrive and match. Once
-every channel has made its first dump, the run writes 1 to SLIP_FLAGS. The
-value is the park command and the address has bits 7:4 at 0, as the registers
-of channel 0 do, so a write that was taken as a park of channel 0 would
-restart its engines from their fresh state and its records would no longer
-match. No slip has occurred by then, so the write must change nothing. The run
-then reads LOOP_LATENCY_MAX and SAMPLE_OVERRUNS and prints them as
-``FIGURE loop_latency_cycles`` and ``FIGURE sample_overruns``. The latency must
-be exactly 32 core cycles, as the loop engine's schedule states, and the
-overrun count must be 0. RECORD_DROPS and LATE_RATES must be 0, and SLIP_FLAGS
-and ``slip_alarm`` must agree with the slip records of the model. The run also
-prints ``FIGURE load_from_ns`` and ``FIGURE load_to_ns`` around the stretch in
-which every channel tracks, as the window for full-load power.
+The workload case places one satellite on each channel with the scenario's
+gains. At six channels these are six of the nine planned satellites, and at
+nine channels all nine. The run lasts the scenario's run length of 413,500
+samples at both levels, to dump 40 of the channels. STATS_INTERVAL is 3, so
+each channel sends 100 Hz records at dumps 20, 30 and 40 and a statistics
+record over three samples at dump 40, 24 records at six channels and 36 at
+nine. Every expected record must arrive and match. Once every channel has made
+its first dump, the run writes 1 to SLIP_FLAGS. The value is the park command
+and the address has bits 7:4 at 0, as the registers of channel 0 do, so a write
+that was taken as a park of channel 0 would restart its engines from their
+fresh state and its records would no longer match. No slip has occurred by
+then, so the write must change nothing. The run then reads LOOP_LATENCY_MAX and
+SAMPLE_OVERRUNS and prints them as ``FIGURE loop_latency_cycles`` and
+``FIGURE sample_overruns``. The latency must be exactly 32 core cycles at both
+levels, as the loop engine's schedule states, and the overrun count must be 0.
+RECORD_DROPS and LATE_RATES must be 0, and SLIP_FLAGS and ``slip_alarm`` must
+agree with the slip records of the model. The run also prints
+``FIGURE load_from_ns`` and ``FIGURE load_to_ns`` around the stretch in which
+every channel tracks, as the window for full-load power.
 
 2.3 idle
 ========
@@ -274,25 +322,41 @@ track without raising a slip through its first dump.
 2.9 record_full
 ===============
 
-The record_full case tracks the six satellites of the workload with a
+The record_full case tracks the satellites of the level's workload case with a
 statistics record after every second 100 Hz sample and SLIP_THRESHOLD at 0.
 With SLIP_SPACING 1 the slip history is full after dump 33, and from dump 34 on
-every entry is tested, passes the threshold and makes a slip record, six per
-epoch. The model lists 114 records in 496,100 samples, 90 of them slip
-records. ``host_tx_ready`` is held low from the start of the samples. The
-buffer of 512 words holds 102 records, so the six records made between TB
-485,145 and 485,147 find it full. Once they have been written,
-``host_tx_ready`` toggles at random and RECORD_DROPS is read behind the record
-waiting on the pins. It must be at least 1 and must not exceed the number of
-records made beyond the 102 that fit.
+every entry is tested, passes the threshold and makes a slip record, one per
+channel and dump. ``host_tx_ready`` is held low from the start of the samples.
+The buffer of 512 words holds 102 records, so six records of the overflow
+batch, the dump by which 108 records have been made, find it full at either
+level (table below). Once they have been written, ``host_tx_ready`` toggles at
+random and RECORD_DROPS is read behind the record waiting on the pins. It must
+be at least 1 and must not exceed the number of records made beyond the 102
+that fit.
 
-After two records have been sent, ready is held low again until the six
-records of TB 495,467 to 495,470 are due. They therefore meet a buffer
-with about two records of space while port B is reading, which is the case in
-which a read pointer that moved too early would let port A overwrite the word
-being read. From then on ready alternates in runs of 1 to 12 cycles until the
-buffer has drained and the link has been quiet for 64 cycles, at about TB
-509,000.
+After two records have been sent, ready is held low again until the next batch
+of records (the late batch) is due. They therefore meet a buffer with about two
+records of space while port B is reading, which is the case in which a read
+pointer that moved too early would let port A overwrite the word being read.
+From then on ready alternates in runs of 1 to 12 cycles until the buffer has
+drained and the link has been quiet for 64 cycles.
+
+Nine records a dump fill the buffer six dumps earlier at nine channels. The
+run length of the six-channel case is kept, so that every record that arrives
+while the buffer drains is compared, and records made after the run's end are
+not. The batches of the two levels are listed below.
+
+=======================================  ========================  ========================
+Figure                                   Six channels              Nine channels
+=======================================  ========================  ========================
+records in 496,100 samples (slip)        114 (90)                  171 (135)
+records made up to the overflow batch    108                       108
+overflow batch                           dump 47, TB 485,145 to    dump 41, TB 423,212 to
+                                         485,147, 6 records        423,214, 9 records
+late batch                               dump 48, TB 495,467 to    dump 42, TB 433,534 to
+                                         495,470, 6 records        433,536, 9 records
+run ends                                 about TB 509,000          after dump 43
+=======================================  ========================  ========================
 
 Every delivered record must be a whole packet of 40 nibbles with status 0 and
 must match the model's record of the same channel, type and time. The records
@@ -309,14 +373,15 @@ All channels but the last are seeded with the same satellite of the seed_idle
 scenario at the same sample, so that their epochs coincide and their dumps
 queue together. The second-last channel, which is served last, is parked while
 its first dump waits in the queue, about 350 ns after the dumps are captured.
-QUEUE_WAIT_MAX must then be exactly 121. Channels 0 to 4 sit in slots 0, 1, 2,
-0 and 1, and a slot captures in its own cycle of the frame (Sora-Pissodes
-design plan, section 1.3), so the pending bits rise over three cycles and the
-queue, which takes the lowest pending channel in each cycle, receives the
-channels in order. Channel 0 is popped at t = 2 and every later channel one
-job of 30 cycles after the one before, so channel k waits 2 + 30k - (k mod 3)
-cycles and channel 4 waits 121. That channel and the last one, never used
-before, are then seeded identically. The channels started together must send
+Channel k sits in slot k mod 3, and a slot captures in its own cycle of the
+frame (Sora-Pissodes design plan, section 1.3), so the pending bits rise over
+three cycles and the queue, which takes the lowest pending channel in each
+cycle, receives the channels in order. Channel 0 is popped at t = 2 and every
+later channel one job of 30 cycles after the one before, so channel k waits
+2 + 30k - (k mod 3) cycles. QUEUE_WAIT_MAX must then be exactly 121 at six
+channels (channel 4, after five coincident dumps) and 211 at nine (channel 7,
+after eight). That channel and the last one, never used before, are then
+seeded identically. The channels started together must send
 identical 100 Hz records apart from the channel number, and the reseeded
 channel must send the same record as the fresh one apart from channel and
 generation (1 against 0), which it would not if the old dump had written its
@@ -364,8 +429,11 @@ the watchdog. LATE_RATES and RECORD_DROPS must read 0 at the end.
 2.12 slip
 =========
 
-The four satellites of the slip scenario are tracked on channels 0, 2, 4 and
-5, in both lanes, and an L1 phase step of 0.3 cycle is applied at the
+The four satellites of the six-channel slip case are tracked on channels 0, 2,
+4 and 5, in both lanes. At nine channels two more are tracked on channels 6
+and 7, slots 0 and 1 of the third lane, so that every slot is tested in two of
+the three lanes. The run fails at its start unless the case lists a slip
+record in every lane. An L1 phase step of 0.3 cycle is applied at the
 scenario's sample. SLIP_SPACING is 0, which acts as 1, so the history is full
 after dump 33, and entries 34 and 35 are tested clean before the step, which
 comes right after dump 35. Entries of one dump carry about half the step of
@@ -379,8 +447,8 @@ and dumps 42 and 44 each make a slip record whatever their residual. The
 record of dump 44 rests on the oldest history word, read at dump 42, which a
 history write enabled at dump 41, a dump without an entry, would have
 overwritten. The run ends after dump 44, at 454,800 samples. STATS_INTERVAL is
-1, which acts as 2, so statistics records are made at dump 30. All 28 records
-must match the model.
+1, which acts as 2, so statistics records are made at dump 30. All records
+must match the model, 28 at six channels and 42 at nine.
 SLIP_FLAGS must show the channels that slipped, a write of 1 to the other bits
 must leave it unchanged, and a write of 1 to its set bits must clear it and
 drop ``slip_alarm``.
@@ -453,6 +521,43 @@ overrun                0.59 ms     0.4 s     pass    1,684 overruns of 20,747 wo
                                                      each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
 
+The bench of section 1.6 was run at both levels in development runs on four
+cores of a machine shared with layout and sign-off runs. These are not the
+sign-off results of either level (runs r27 and r28). The runs at nine
+channels whose figures differ from those above are listed below. Every other
+run passed as well.
+
+=====================  ======  ==========================================================
+Run                    Result  Notes at nine channels
+=====================  ======  ==========================================================
+workload               pass    36 of 36 records, loop_latency_cycles 32,
+                               sample_overruns 0, QUEUE_WAIT_MAX 317
+reset_core             pass    record of channel 6 aborted
+record_full            pass    11.8 ms simulated, 114 records delivered, RECORD_DROPS 12
+                               (6 of the 9 late records lost)
+epochs_park_reseed     pass    QUEUE_WAIT_MAX 211 after 8 coincident dumps
+slip                   pass    42 of 42 records
+=====================  ======  ==========================================================
+
+The figures of the sign-off checks and of ``make bench-4state`` in the same
+runs are compared below.
+
+===================================  ====================  =======================================
+Figure                               Six channels          Nine channels
+===================================  ====================  =======================================
+items of the bench check passed      16 of 16              16 of 16
+eleven runs of the sign-off bench    66 s                  77 s (69 s with the bench check alone)
+lines, branches                      98.7 %, 96.5 %        98.9 %, 97.0 %
+mutants, all and control             90 %, 95 % (r20)      93.3 % (28 of 30), 95 % (19 of 20)
+planted faults caught                2 of 2                2 of 2
+runs passed, four-state simulator    12 of 12              12 of 12
+===================================  ====================  =======================================
+
+At nine channels mark_before_pop was caught by reset_core and
+s5_write_reprocess by seed_idle, as at six. The surviving mutants are numbers
+10, 18 and 103. Mutant 13 is a different mutant at nine channels, because the
+draw depends on the design, and it is caught.
+
 3.1 Run time
 ============
 
@@ -498,15 +603,25 @@ sign-off mutants item (``-j 6``)                            1,184 to 1,306 s    
 The mutants item before the change is that of the sign-off runs up to r18,
 at ten jobs. Of the 46 mutants caught in run r20, 21 failed their last run
 before 90 % of its simulated time, where the stop at the first error ends
-it, and 25 failed in the checks at or near the run's end. The eleven runs still take more than the 40 s aimed at, and
-the four runs at the 20-epoch bound alone take about 22 s.
+it, and 25 failed in the checks at or near the run's end. The eleven runs
+still take more than the 40 s aimed at, and the four runs at the 20-epoch
+bound alone take about 22 s.
+
+At nine channels the lanes hold half as much logic again, and the eleven runs
+took 77 s in the development runs of section 3, against 66 s for the
+six-channel bench in the same runs. Workload, slip and reset_link took about
+17 s each. The machine was shared, so these times cannot be set against the
+46 s of run r20. The causes found above hold at both levels, and no further
+change was tried at nine channels. The 40 s aim is missed at both levels and
+stands in the open items of the sign-off as bench_time and bench_time_ch9.
 
 Every run, with all of the checks above, also passes in the four-state
 simulator (``make bench-4state`` at commit 546ab57, run r20), with the same
 simulated times and records as in Verilator. There the bench fails an unknown
 value on any output that it judges. The twelve runs took 118 s on four
 threads, against about 8.5 minutes with the longer cases (commit 7690f34).
-The same target fails the requests run on a copy of the design whose output
+In the development runs of section 3 the target passed all twelve runs at
+both levels. It fails the requests run on a copy of the design whose output
 pad cell has an open input (``make bench-4state-bad``), now at its first
 error:
 
@@ -610,9 +725,9 @@ dump 44 (section 2.12).
 4. Faults without a check
 ===========================
 
-The sign-off mutation run leaves the faults below alive. For each of them no
-sequence of pin activity within the interface specification gives a result
-that differs from the correct design, so no check is added.
+The sign-off mutation run of release 1.0 leaves the faults below alive. For
+each of them no sequence of pin activity within the interface specification
+gives a result that differs from the correct design, so no check is added.
 
 ========================================  ==========================================  ======================================
 Location                                  Fault                                       Reason
@@ -633,12 +748,13 @@ samples apart, because the code NCO steps at most one P chip per sample. A
 faster second dump needs a park, a SEED_START write and an arm, which take at
 least 48 host cycles of nibbles after the park (about 230 core cycles), and
 the new start must then lie at least 64 samples (about 200 core cycles) ahead.
-An entry waits behind at most the five other channels, and jobs follow every
-30 cycles. The filter FIFO cannot fill in that time, because the filter engine
-takes 58 cycles per 100 Hz sample (Sora-Pissodes design plan, section 1.6), so
-a wait stays near 150 cycles, the QUEUE_WAIT_MAX that the workload reads. With
-every clock taken from ``host_clk`` the same steps still take at least 240
-cycles.
+An entry waits behind at most the other channels, five at six channels and
+eight at nine, and jobs follow every 30 cycles. The filter FIFO cannot fill in
+that time, because the filter engine takes 58 cycles per 100 Hz sample
+(Sora-Pissodes design plan, section 1.6), so a wait stays near the
+QUEUE_WAIT_MAX that the workload reads, 150 cycles at six channels and 317 at
+nine. With every clock taken from ``host_clk`` the same steps still take at
+least 240 cycles.
 
 The sample-domain synchroniser resets only the capture register. The capture
 register is reset together with the write side of the sample FIFO, by a sample

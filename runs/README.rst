@@ -55,6 +55,16 @@ r22    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   c
                                                                                record, DEF = r21
 r23    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   release bars passed,
                                                                                release 1.0
+r24    LVS time-out    -         -    -          -            -    -           extraction past 60 min,
+                                                                               patience 3
+r25    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   clean checkout of fc33920,
+                                                                               release 1.0.1
+r26    layout trials   +0.862    0    +0.092     0            0    1,601,277   nine-channel regions and
+                                                                               clock tree (flow figures)
+r27    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   clean checkout of 596de43,
+                                                                               DEF = r22
+r28    SIGNOFF PASS    +0.388    0    +0.021     0            0    1,601,277   nine-channel level signed
+                                                                               off, outline goal met
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -90,6 +100,12 @@ File                       Runs
                            buffers in the tree, skew 0.490 ns
 ``r22_release``            r22 and r23: sign-off with the record and with
                            the release bars, release 1.0
+``r24_lvs_time``           r24 and r25: LVS extraction time-out, patience,
+                           release 1.0.1
+``r26_ch9_layout``         r26: outline, placement regions and clock tree of
+                           the nine-channel level
+``r27_r28_levels``         r27 and r28: both levels signed off from one
+                           clean checkout
 =========================  ====================================================
 
 3. Reproducing a run
