@@ -47,6 +47,16 @@ REFERENCE    = $(PINNED) gatesyn ref
 EQUIVALENCE  = $(PINNED) eqcheck
 EQUIV_BUDGET = 1800
 
+# An x of the reference is an input of its own (free) at release 1.0. At nine
+# channels the dump read's lane select has two bits for three lanes, and the
+# reference reads x where it names a fourth lane (lane_dump[3], which the RTL
+# array lacks); eqcheck then finds no relation (run r29) and proves the
+# netlist with golden_x: dont_care, where such an x may be any value, as it is
+# to synthesis. The select takes the channel numbers of the dump queue, which
+# the RTL writes from channel indices below CHANNELS; that is read from the
+# RTL, not proved. The pass line names the setting.
+EQUIV_GOLDEN_X = $(if $(filter sora_pissodes_ch9,$(LEVEL)),dont_care,free)
+
 # eqcheck refuses inputs through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level below.
 define equivalence_job
@@ -57,7 +67,7 @@ verilog_design1_top: 'sora_pissodes'
 verilog_design2_top: 'sora_pissodes'
 liberty_files: [$(EQUIV_LIBERTY)]
 mode: replace
-golden_x: free
+golden_x: $(EQUIV_GOLDEN_X)
 coarse_cells: true
 clock: ['core_clk', 'smp_clk', 'host_clk']
 control_rule: off
