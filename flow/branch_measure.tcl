@@ -182,6 +182,60 @@ if {$branch_delay_sinks} {
     }
 }
 puts $out [join [lsort $lines] \n]
+
+# SRAM clock pins outside the core_clk tree (the record buffer's port B on
+# host_clk) where the level asks for it: the lead is the mean late arrival of
+# the registers that the port reads into less the pin's own late arrival, as
+# the clock hand-off report measures it. A pin leading by more than
+# sram_lead_max gets the first cell of branch_delay_cells whose delay is no
+# larger than its lead, so that the pin does not pass its registers.
+if {$branch_delay_sinks} {
+    set core_pins [lmap sink $sinks {lindex $sink 0}]
+    set host_lines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        foreach port {A B} {
+            set clock_pin [$inst findITerm ${port}_CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+            set pin "[$inst getName]/${port}_CLK"
+            if {$pin in $core_pins} continue
+            set values {}
+            foreach iterm [$inst getITerms] {
+                if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal] || [[$load getMTerm] getName] ni {D SCD}} continue
+                    set clock [[$load getInst] findITerm CLK]
+                    if {$clock ne "NULL"} {
+                        lappend values [get_property [get_pins "[[$load getInst] getName]/CLK"] arrival_max_rise]
+                    }
+                }
+            }
+            if {![llength $values]} {
+                error "branch measure: $pin reads into no register"
+            }
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set l [get_property [get_pins $pin] arrival_max_rise]
+            set lead [expr {$mean - $l}]
+            set choice none
+            if {$lead > $sram_lead_max} {
+                foreach {cell delay} $branch_delay_cells {
+                    if {$delay <= $lead} {
+                        lappend listed [list $pin $cell]
+                        set choice $cell
+                        break
+                    }
+                }
+            }
+            lappend host_lines [format "%-64s %8.3f %8.3f %8.3f %s" $pin $l $mean $lead $choice]
+        }
+    }
+    if {[llength $host_lines]} {
+        puts $out ""
+        puts $out [format "SRAM clock pins outside core_clk: lead over the registers read into (at most %.3f ns kept)" $sram_lead_max]
+        puts $out [format "%-64s %8s %8s %8s %s" pin late regs lead buffer]
+        puts $out [join [lsort $host_lines] \n]
+    }
+}
 close $out
 
 # In the order of the gates' names, as the buffers are named in that order

@@ -218,6 +218,15 @@ set branch_delay_cells {sg13g2_buf_1 0.11 sg13g2_buf_2 0.08}
 # Release 1.0 keeps its released layout without them.
 set branch_delay_sinks [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 
+# An SRAM clock pin outside core_clk (the record buffer's port B) may lead the
+# registers that it reads into by 0.1 ns (the plan's SRAM lead). The metal
+# fill moved the gated branches of core_clk up to 0.03 ns against its floor
+# (run r26; the host_clk tree was not measured for this), so the layout keeps
+# such a pin within 0.07 ns. The nine-channel layout of run r28
+# had this pin 0.165 ns ahead of its register; release 1.0 (0.095 ns) keeps its
+# released layout.
+set sram_lead_max 0.07
+
 # =============================================================================
 # Routing and finishing
 # =============================================================================
