@@ -67,4 +67,4 @@ own-checks: clock-report clock-report-bad check-hold-buffers check-hold-buffers-
 # DRC of the built GDS with the kit's extra rules, which the full sign-off
 # leaves out at this size; over an hour on one core
 drc-extra-rules: gds
-	signoff run signoff/sora_pissodes.extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules $(SIGNOFF_FLAGS)
