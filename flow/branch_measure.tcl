@@ -185,10 +185,34 @@ puts $out [join [lsort $lines] \n]
 
 # SRAM clock pins outside the core_clk tree (the record buffer's port B on
 # host_clk) where the level asks for it: the lead is the mean late arrival of
-# the registers that the port reads into less the pin's own late arrival, as
-# the clock hand-off report measures it. A pin leading by more than
+# the registers that the port reads into, directly or through repair buffers,
+# less the pin's own late arrival, as the clock hand-off report measures it. A pin leading by more than
 # sram_lead_max gets the first cell of branch_delay_cells whose delay is no
 # larger than its lead, so that the pin does not pass its registers.
+# Clock pins of the registers that a net reaches at D or SCD, directly or
+# through the buffers and delay cells that timing repair put on it
+proc read_clocks {net depth} {
+    set clocks {}
+    if {$depth > 8} {
+        return $clocks
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst  [$load getInst]
+        set clock [$inst findITerm CLK]
+        if {[[$load getMTerm] getName] in {D SCD} && $clock ne "NULL"} {
+            lappend clocks "[$inst getName]/CLK"
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend clocks {*}[read_clocks [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $clocks
+}
+
 if {$branch_delay_sinks} {
     set core_pins [lmap sink $sinks {lindex $sink 0}]
     set host_lines {}
@@ -199,17 +223,12 @@ if {$branch_delay_sinks} {
             if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
             set pin "[$inst getName]/${port}_CLK"
             if {$pin in $core_pins} continue
-            set values {}
+            set clocks {}
             foreach iterm [$inst getITerms] {
                 if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-                foreach load [[$iterm getNet] getITerms] {
-                    if {![$load isInputSignal] || [[$load getMTerm] getName] ni {D SCD}} continue
-                    set clock [[$load getInst] findITerm CLK]
-                    if {$clock ne "NULL"} {
-                        lappend values [get_property [get_pins "[[$load getInst] getName]/CLK"] arrival_max_rise]
-                    }
-                }
+                lappend clocks {*}[read_clocks [$iterm getNet] 0]
             }
+            set values [lmap clock [lsort -unique $clocks] {get_property [get_pins $clock] arrival_max_rise}]
             if {![llength $values]} {
                 error "branch measure: $pin reads into no register"
             }

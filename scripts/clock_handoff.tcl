@@ -199,20 +199,39 @@ proc source_clock {net depth} {
     return ""
 }
 
-# Late arrival at the registers that an SRAM port reads into, or for a port
-# that only writes, at the registers that drive it
-proc register_late {macro port} {
-    set values {}
-    foreach iterm [$macro getITerms] {
-        if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal] || [[$load getMTerm] getName] ni {D SCD}} continue
-            set clock [[$load getInst] findITerm CLK]
-            if {$clock ne "NULL"} {
-                lappend values [arrival [pin_name $clock] arrival_max_rise]
+# Clock pins of the registers that a net reaches at D or SCD, directly or
+# through the buffers and delay cells that timing repair put on it
+proc read_clocks {net depth} {
+    set clocks {}
+    if {$depth > 8} {
+        return $clocks
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst  [$load getInst]
+        set clock [$inst findITerm CLK]
+        if {[[$load getMTerm] getName] in {D SCD} && $clock ne "NULL"} {
+            lappend clocks [pin_name $clock]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend clocks {*}[read_clocks [$out getNet] [expr {$depth + 1}]]
+                }
             }
         }
     }
+    return $clocks
+}
+
+# Late arrival at the registers that an SRAM port reads into, or for a port
+# that only writes, at the registers that drive it
+proc register_late {macro port} {
+    set clocks {}
+    foreach iterm [$macro getITerms] {
+        if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend clocks {*}[read_clocks [$iterm getNet] 0]
+    }
+    set values [lmap clock [lsort -unique $clocks] {arrival $clock arrival_max_rise}]
     if {[llength $values]} {
         return [list read $values]
     }
@@ -231,9 +250,10 @@ set smp  [tree smp_clk]
 
 line "1.1 SRAM clock pins"
 line
-line "Lead is the mean late arrival of the registers that the port reads into (or"
-line "that drive a port that only writes) less the pin's own late arrival, against"
-line "$target_lead ns. The record buffer's port B is a sink of the host_clk tree."
+line "Lead is the mean late arrival of the registers that the port reads into,"
+line "directly or through repair buffers (or that drive a port that only writes),"
+line "less the pin's own late arrival, against $target_lead ns. The record buffer's"
+line "port B is a sink of the host_clk tree."
 line
 line [format "%-20s %-9s %-28s %6s %6s %-6s %4s %6s %7s" "SRAM clock pin" clock "clock gate" early late port regs lead result]
 foreach {clock rows} [list core_clk $core host_clk $host] {
