@@ -168,10 +168,10 @@ its first synthesis. The findings are listed below.
 Id     Failing case                                  Severity  Fix                                   Covered by
 =====  ============================================  ========  ====================================  ======================
 DR-17  Kept under ``sora_pissodes``, the             serious   A sign-off level of its own, with     sign-off of the
-       derivative would be held to the 1.0 cell                its locked limits, configuration,     derivative (run r28),
+       derivative would be held to the 1.0 cell                its locked limits, configuration,     derivative (r28, r32),
        count and outline, overwrite the 1.0                    design description and build folder,  release 1.0 rebuilt
        database in the one build folder, and hand              and its name on every hand-off view.  with its final DEF
-       off a GDS cell and LEF macro of the same                                                      unchanged (run r27)
+       off a GDS cell and LEF macro of the same                                                      unchanged (r27, r33)
        name.
 DR-18  With the same RTL and no parameter in the     serious   A size package for each level         ``ID`` reads
        design description, the bench, coverage,                (``rtl/size``), listed by its design  0x5350_0009 in the

@@ -424,8 +424,8 @@ run that measured it.
 The derivative ``sora_pissodes_ch9`` is a second die of the same design with
 nine channels in three lanes. Its ports, pads and their order, package, lead
 numbering, clocks, modes, resets, test mode and interface budgets are those
-of sections 1 to 5. What differs at integration is listed below, from run r28
-(commit 596de43).
+of sections 1 to 5. What differs at integration is listed below, from run r32
+(commit d4e551d).
 
 ==================================  ======================  ======================
 Item                                ``sora_pissodes``       ``sora_pissodes_ch9``
@@ -435,7 +435,7 @@ pad pitch                           about 121.8 um          about 132.4 um
 bond pad centres                    ``doc/pinout.rst``      ``doc/pinout_ch9.rst``
 ``ID`` register                     0x5350_0006             0x5350_0009
 channels, lanes                     6, 2                    9, 3
-workload power (bench workload)     24.39 mW                36.79 mW
+workload power (bench workload)     24.39 mW                36.80 mW
 ``core_clk`` insertion, skew        2.465 ns, 0.490 ns      2.809 ns, 0.574 ns
 ==================================  ======================  ======================
 
@@ -445,11 +445,14 @@ macro, the Liberty libraries and cell (``sora_pissodes_ch9_slow`` and
 LEVEL=sora_pissodes_ch9 handoff`` into ``build/sora_pissodes_ch9/handoff``.
 The signed-off GDS keeps the RTL top's name as its top cell, since the
 sign-off reads the cell by that name; the hand-off GDS is the same layout
-with the top cell renamed. In run r28 the hand-off stopped at the clock
-report, which finds the record buffer's ``host_clk`` read clock 0.165 ns ahead
-of its register (0.1 ns allowed); the committed ``doc/clock_report_ch9.txt``
-is that report, without the sign-off command's clock figures. The views that
-were written (LEF, Liberty, netlist, SPEF, SDCs) were read back: the LEF
-macro ``sora_pissodes_ch9`` of 2,759 um square with 40 pins, both Liberty
-libraries with every LEF signal pin, and the netlist of 242,507 instances. Channels 6 to 8 take the register addresses that the
-interface specification gives for channel numbers up to 15.
+with the top cell renamed. In run r32 the hand-off wrote every view and its
+clock report, in which every SRAM clock pin meets the 0.1 ns lead (the record
+buffer's ``host_clk`` read clock leads its registers by 0.032 ns, after the
+delay buffer of run r29; 0.165 ns in run r28); the committed
+``doc/clock_report_ch9.txt`` is that report with the sign-off command's clock
+figures. The views were read back: the LEF macro ``sora_pissodes_ch9`` of
+2,759 um square with 40 pins, both Liberty libraries with every LEF signal
+pin, and the netlist of 242,510 instances.
+
+Channels 6 to 8 take the register addresses that the interface specification
+gives for channel numbers up to 15.

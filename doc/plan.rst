@@ -872,5 +872,18 @@ r26). The fill moved the early sinks of the 214 gated branches between
 parasitics gave up to 0.103 ns less hold slack than the flow's at the 426
 SRAM inputs, which 0.16 ns of hold uncertainty covers, and 0.17 ns is kept
 (``make sram-hold``). Single SRAM clock pins and lockup latches that lead the
-floor get a buffer of their own at this level. The results of run r28 are in
-the README's targets table.
+floor get a buffer of their own at this level.
+
+The record buffer's port B is clocked by ``host_clk``, and its one read
+register sits behind the host link's clock gate, so the SRAM clock move after
+the tree cannot put the pin beside it; in run r28 the pin led that register by
+0.165 ns. At this level the branch measure also takes SRAM clock pins outside
+``core_clk``, with the lead of the hand-off clock report, and gives one that
+leads by more than 0.07 ns a delay buffer no slower than its lead
+(``sram_lead_max``; 0.032 ns after it, run r29).
+
+At nine channels the dump read's two-bit lane select can name a fourth lane
+that the RTL array lacks, where the RTL reads x. The project's equivalence
+check takes that x as any value at this level (run r29), and proves the
+netlists equal to the RTL. The results of the sign-off are in the README's
+targets table.

@@ -512,14 +512,22 @@ reset_core             5.94 ms     5.9 s     pass    record of channel 4 aborted
 reset_sample           0.49 ms     0.6 s     pass
 reset_link             5.56 ms     5.4 s     pass    4 records after the pulse, 2 lost, RECORD_DROPS 1
 reset_por              0.74 ms     0.7 s     pass
-record_full            13.40 ms    13.9 s    pass    111 of 114 records, RECORD_DROPS 6 after the overflow
-                                                     and 9 at the end (3 of the 6 late records lost)
+record_full            13.40 ms    13.9 s    pass    111 records on the pins, 9 of the 114 expected missing
+                                                     (6 of the overflow batch, 3 of the 6 late records),
+                                                     RECORD_DROPS 6 after the overflow and 9 at the end
 epochs_park_reseed     5.75 ms     5.6 s     pass    QUEUE_WAIT_MAX 121 after 5 coincident dumps
 seed_idle              5.69 ms     5.1 s     pass    1 of 1 record, 20 dumps with sparse samples
 slip                   12.02 ms    11.4 s    pass    28 of 28 records
 overrun                0.59 ms     0.4 s     pass    1,684 overruns of 20,747 words, 8 popped after
                                                      each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
+
+The record_full line was compared with the logs of the same run in the
+unmutated bench in the sign-off's mutants check and in ``make bench-4state``
+of run r27, which print the same counts and 13.396 ms simulated. The count of
+records on the pins takes every record that the link delivered, aborted
+records and those after the last compared time included, so it is not the
+expected records less the missing ones.
 
 The bench of section 1.6 was run at both levels in development runs on four
 cores of a machine shared with layout and sign-off runs. These are not the
@@ -538,6 +546,11 @@ record_full            pass    11.8 ms simulated, 114 records delivered, RECORD_
 epochs_park_reseed     pass    QUEUE_WAIT_MAX 211 after 8 coincident dumps
 slip                   pass    42 of 42 records
 =====================  ======  ==========================================================
+
+The record_full line equals the log of the unmutated bench in the sign-off's
+mutants check of run r28 (114 records on the pins, 12 of the 171 expected
+missing, 6 of the overflow batch and 6 of the 9 late records, 11.817 ms
+simulated).
 
 The figures of the sign-off checks and of ``make bench-4state`` in the same
 runs are compared below.

@@ -65,6 +65,15 @@ r27    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   c
                                                                                DEF = r22
 r28    SIGNOFF PASS    +0.388    0    +0.021     0            0    1,601,277   nine-channel level signed
                                                                                off, outline goal met
+r29    ECO trial       +0.862    0    +0.092     0            0    1,601,319   nine channels: port B delay
+                                                                               buffer, equivalence x setting
+r30    stopped         -         -    -          -            -    -           nine channels, stopped in LVS;
+                                                                               its GDS for the extra rules
+r31    stopped         -         -    -          -            -    -           release 1.0, stopped in
+                                                                               sign-off
+r32    SIGNOFF PASS    +0.388    0    +0.021     0            0    1,601,319   nine channels, every own
+                                                                               check passes
+r33    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   release 1.0 again, DEF = r22
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -106,6 +115,10 @@ File                       Runs
                            the nine-channel level
 ``r27_r28_levels``         r27 and r28: both levels signed off from one
                            clean checkout
+``r29_ch9_closure``        r29: the derivative's equivalence check and its
+                           record buffer read clock
+``r30_r33_levels``         r30 to r33: both levels signed off again with
+                           every own check passing
 =========================  ====================================================
 
 3. Reproducing a run

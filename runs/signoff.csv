@@ -25,7 +25,7 @@ sora_pissodes_ch9,bench_load_from_ns,137323
 sora_pissodes_ch9,bench_load_to_ns,1.09808e+07
 sora_pissodes_ch9,bench_loop_latency_cycles,32
 sora_pissodes_ch9,bench_sample_overruns,0
-sora_pissodes_ch9,cell_area_um2,1.60128e+06
+sora_pissodes_ch9,cell_area_um2,1.60132e+06
 sora_pissodes_ch9,core_area_um2,4.32199e+06
 sora_pissodes_ch9,die_area_um2,7.61208e+06
 sora_pissodes_ch9,excepted_endpoints,32360
@@ -34,8 +34,8 @@ sora_pissodes_ch9,hold_slack_ns,0.020568
 sora_pissodes_ch9,max_delays_ns,8.333
 sora_pissodes_ch9,multicycles,3
 sora_pissodes_ch9,period_ns,8.333
-sora_pissodes_ch9,power_mw,36.7947
+sora_pissodes_ch9,power_mw,36.7951
 sora_pissodes_ch9,setup_slack_ns,0.388399
 sora_pissodes_ch9,synth_cells,63675
 sora_pissodes_ch9,timed_endpoints,96690
-sora_pissodes_ch9,wire_length_um,6.67858e+06
+sora_pissodes_ch9,wire_length_um,6.67861e+06
