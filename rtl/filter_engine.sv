@@ -522,7 +522,7 @@ module filter_engine
         sample_count <= next_count;
         sums_clear   <= stats_read[COUNT_CLEAR];
         first_sample <= !stats_read[COUNT_SECOND];
-        interval_end <= next_count == {4'd0, interval_target};
+        interval_end <= next_count >= {4'd0, interval_target};
       end
 
       if (step == STEP_WRITE_EPOCH) begin

@@ -37,14 +37,15 @@ module slip_test
 );
 
   // Running state words of a channel slot in u_slip_hist1
-  localparam logic [4:0] WORD_PREV1 = 5'd0;
-  localparam logic [4:0] WORD_PREV2 = 5'd1;
-  localparam logic [4:0] WORD_GF    = 5'd2;
-  localparam logic [4:0] WORD_GSUM  = 5'd3;
-  localparam logic [4:0] WORD_S0    = 5'd4;
-  localparam logic [4:0] WORD_S1    = 5'd5;
-  localparam logic [4:0] WORD_META  = 5'd6;
-  localparam logic [4:0] WORD_LEVEL = 5'd7;
+  localparam logic [4:0] WORD_PREV1   = 5'd0;
+  localparam logic [4:0] WORD_PREV2   = 5'd1;
+  localparam logic [4:0] WORD_GF      = 5'd2;
+  localparam logic [4:0] WORD_GSUM    = 5'd3;
+  localparam logic [4:0] WORD_S0      = 5'd4;
+  localparam logic [4:0] WORD_S1      = 5'd5;
+  localparam logic [4:0] WORD_META    = 5'd6;
+  localparam logic [4:0] WORD_LEVEL   = 5'd7;
+  localparam logic [4:0] WORD_RESIDUE = 5'd8;
 
   logic gated_clk;
   logic gate_enable;
@@ -102,14 +103,30 @@ module slip_test
   logic [31:0]         gsum;
   logic [31:0]         level;
   logic [31:0]         operand;
-  logic signed [42:0]  horner;
-  logic signed [42:0]  horner_base;
-  logic signed [42:0]  horner_addend;
-  logic                horner_load;
+  logic signed [47:0]  operand_wide;
+  logic signed [47:0]  s1_wide;
+  logic signed [47:0]  horner;
+  logic signed [47:0]  horner_first;
+  logic signed [47:0]  horner_second;
+  logic signed [47:0]  horner_third;
+  logic signed [47:0]  horner_sum;
   logic [31:0]         prediction;
   logic [31:0]         residual;
   logic [31:0]         residual_magnitude;
   logic                slip;
+
+  // Ratio corrections
+  logic [7:0]          ratio_low;
+  logic [7:0]          ratio_check;
+  logic signed [1:0]   ratio_step;
+  logic signed [1:0]   ratio_step_next;
+  logic [5:0]          residue;
+  logic [5:0]          residue_next;
+  logic signed [47:0]  fit_offset;
+  logic [11:0]         fit_low;
+  logic [11:0]         fit_check;
+  logic signed [1:0]   fit_step;
+  logic signed [1:0]   fit_step_next;
 
   // S0 and S1 update
   logic signed [40:0]  update_a;
@@ -242,31 +259,36 @@ module slip_test
       5'd8:    alu_x = job.ph2;
       5'd9:    alu_x = job.ph1;
       5'd10,
-      5'd14:   alu_x = gf;
-      5'd18:   alu_x = horner[39:8];
+      5'd15,
+      5'd16:   alu_x = gf;
+      5'd19:   alu_x = horner[41:10];
+      5'd20:   alu_x = prediction;
       5'd26:   alu_x = level;
       default: alu_x = gsum;
     endcase
 
     case (step)
       5'd8, 5'd9, 5'd10: alu_y = read1;
-      5'd15:             alu_y = gf;
-      5'd16:             alu_y = level;
-      5'd18:             alu_y = s0[35:4];
+      5'd15:             alu_y = horner[35:4];
+      5'd16:             alu_y = 32'(ratio_step);
+      5'd17:             alu_y = gf;
+      5'd18:             alu_y = level;
+      5'd19:             alu_y = s0[35:4];
+      5'd20:             alu_y = 32'(fit_step);
       5'd25:             alu_y = prediction;
       5'd26:             alu_y = residual;
-      default:           alu_y = horner[31:0];
+      default:           alu_y = horner[40:9];
     endcase
 
-    alu_subtract = (step != 5'd10) && (step != 5'd15) && (step != 5'd26);
+    alu_subtract = (step != 5'd10) && (step != 5'd17) && (step != 5'd20) && (step != 5'd26);
   end
 
   assign alu_sum = alu_x + (alu_y ^ {32{alu_subtract}}) + {31'd0, alu_subtract};
 
-  // gf holds d1, then gf + d1, then the new gf. On an entry gsum drops the
-  // level at step 16 and ends as x, otherwise it ends as the running sum.
-  // After the decision prediction keeps the value for the history, which is
-  // x, or the prediction itself after a slip.
+  // gf holds d1, then gf + d1, then the new gf from step 17. On an entry
+  // gsum drops the level at step 18 and ends as x, otherwise it ends as the
+  // running sum. After the decision prediction keeps the value for the
+  // history, which is x, or the prediction itself after a slip.
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       gf         <= 32'd0;
@@ -277,21 +299,24 @@ module slip_test
       residual   <= 32'd0;
     end else if (busy) begin
       case (step)
-        5'd8:               operand    <= alu_sum;
-        5'd9, 5'd10, 5'd14: gf         <= alu_sum;
-        5'd11:              gsum       <= read1;
-        5'd15, 5'd24:       gsum       <= alu_sum;
-        5'd18:              prediction <= alu_sum;
-        5'd19:              operand    <= phase_error;
-        5'd25:              residual   <= alu_sum;
+        5'd8:                      operand    <= alu_sum;
+        5'd9, 5'd10, 5'd15, 5'd16: gf         <= alu_sum;
+        5'd12:                     gsum       <= read1;
+        5'd17, 5'd24:              gsum       <= alu_sum;
+        5'd19: begin
+          prediction <= alu_sum;
+          operand    <= phase_error;
+        end
+        5'd20:                     prediction <= alu_sum;
+        5'd25:                     residual   <= alu_sum;
         default: ;
       endcase
 
-      if (step == 5'd14) begin
+      if (step == 5'd15) begin
         level <= read1;
       end
 
-      if (step == 5'd16 && entry) begin
+      if (step == 5'd18 && entry) begin
         gsum <= alu_sum;
       end
 
@@ -302,35 +327,134 @@ module slip_test
   end
 
   // ==========================================================================
-  // Constant products
+  // Constant ratios
   // ==========================================================================
-  // Shift-add from the lowest term up, so each step keeps the exact floor.
-  // 84104 = 2^3 + 2^7 + 2^11 + 2^14 + 2^16 gives R(d2) at step 14 and
-  // R(e2p) at step 24. 396 = 2^2 + 2^3 + 2^7 + 2^8 gives S1 * 396 >>> 8 at
-  // step 18.
+  // Every step keeps the exact floor. A division by 60 or 1023 is a short
+  // product series that lands within one of the quotient, and the low bits
+  // of the remainder then give the step of -1, 0 or +1 that makes it exact.
+  //
+  // R2 = floor(t / 60) with t = 77 d2 + q, built as 19 d2 at step 10 and t
+  // at step 11. t / 4 times (1 + 2^-4)(1 + 2^-8)(1 + 2^-16) at steps 12 to
+  // 14 is 16 E, and t - 60 E lies in -60..119.
+  //
+  // pred + (S0 >>> 4) = floor(M / 16368) with M = 99 S1 - 1023 (S0 mod 16),
+  // built as 33 S1 at step 15 and M at step 16. M / 16 times
+  // (1 + 2^-10)(1 + 2^-20) at steps 17 and 18 is 1024 E, and M / 16 - 1023 E
+  // lies in -1023..2045.
+  //
+  // floor(77 e2p / 60) = floor((656 e2p + D + 4) / 512), where
+  // D = e2p (1 + 2^-4)(1 + 2^-8) is formed at steps 20 and 21. Any bias from
+  // 2 to 8 makes this floor exact for every 15-bit e2p, so it needs no
+  // remainder.
+  assign operand_wide = 48'(signed'(operand));
+  assign s1_wide      = 48'(s1);
+  assign fit_offset   = 48'(s0[3:0]) - (48'(s0[3:0]) << 10);
+
   always_comb begin
-    horner_load   = (step == 5'd9) || (step == 5'd14) || (step == 5'd19);
-    horner_addend = (step >= 5'd14 && step <= 5'd17) ? 43'(s1) : 43'(signed'(operand));
+    horner_first  = horner;
+    horner_second = 48'sd0;
+    horner_third  = 48'sd0;
     case (step)
-      5'd10, 5'd11, 5'd16,
-      5'd20, 5'd21: horner_base = horner >>> 4;
-      5'd12, 5'd22: horner_base = horner >>> 3;
-      5'd13, 5'd23: horner_base = horner >>> 2;
-      default:      horner_base = horner >>> 1;
+      5'd10: begin
+        horner_first  = operand_wide <<< 4;
+        horner_second = operand_wide <<< 1;
+        horner_third  = operand_wide;
+      end
+      5'd11: begin
+        horner_first  = horner <<< 2;
+        horner_second = operand_wide;
+        horner_third  = 48'(read1[5:0]);
+      end
+      5'd12: begin
+        horner_first  = horner >>> 2;
+        horner_second = horner >>> 6;
+      end
+      5'd13, 5'd21: horner_second = horner >>> 8;
+      5'd14:        horner_second = horner >>> 16;
+      5'd15: begin
+        horner_first  = s1_wide <<< 5;
+        horner_second = s1_wide;
+      end
+      5'd16: begin
+        horner_first  = horner <<< 1;
+        horner_second = horner;
+        horner_third  = fit_offset;
+      end
+      5'd17: begin
+        horner_first  = horner >>> 4;
+        horner_second = horner >>> 14;
+      end
+      5'd18:        horner_second = horner >>> 20;
+      5'd20:        horner_second = horner >>> 4;
+      5'd22: begin
+        horner_second = operand_wide <<< 4;
+        horner_third  = 48'sd4;
+      end
+      5'd23: begin
+        horner_second = operand_wide <<< 7;
+        horner_third  = operand_wide <<< 9;
+      end
+      default: ;
     endcase
+  end
+
+  assign horner_sum = horner_first + horner_second + horner_third;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      horner <= 48'sd0;
+    end else if (busy) begin
+      if (step == 5'd19) begin
+        horner <= 48'(signed'(phase_error));
+      end else if ((step >= 5'd10 && step <= 5'd18) || (step >= 5'd20 && step <= 5'd23)) begin
+        horner <= horner_sum;
+      end
+    end
+  end
+
+  // Remainder checks on the low bits of t - 60 E and M / 16 - 1023 E
+  assign ratio_check = ratio_low - {horner[5:4], 6'd0} + {horner[9:4], 2'd0};
+  assign fit_check   = fit_low - {horner[11:10], 10'd0} + horner[21:10];
+
+  always_comb begin
+    if (ratio_check[7]) begin
+      ratio_step_next = -2'sd1;
+      residue_next    = ratio_check[5:0] + 6'd60;
+    end else if (ratio_check >= 8'd60) begin
+      ratio_step_next = 2'sd1;
+      residue_next    = ratio_check[5:0] - 6'd60;
+    end else begin
+      ratio_step_next = 2'sd0;
+      residue_next    = ratio_check[5:0];
+    end
+
+    if (fit_check[11]) begin
+      fit_step_next = -2'sd1;
+    end else if (fit_check >= 12'd1023) begin
+      fit_step_next = 2'sd1;
+    end else begin
+      fit_step_next = 2'sd0;
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      horner <= 43'sd0;
+      ratio_low  <= 8'd0;
+      ratio_step <= 2'sd0;
+      residue    <= 6'd0;
+      fit_low    <= 12'd0;
+      fit_step   <= 2'sd0;
     end else if (busy) begin
-      if (step == 5'd19) begin
-        horner <= 43'(signed'(phase_error));
-      end else if (horner_load) begin
-        horner <= horner_addend;
-      end else if ((step >= 5'd10 && step <= 5'd17) || (step >= 5'd20 && step <= 5'd23)) begin
-        horner <= horner_base + horner_addend;
-      end
+      case (step)
+        5'd11: ratio_low <= horner_sum[7:0];
+        5'd15: begin
+          ratio_step <= ratio_step_next;
+          residue    <= residue_next;
+        end
+        5'd16: fit_low  <= horner_sum[15:4];
+        5'd19: fit_step <= fit_step_next;
+        default: ;
+      endcase
     end
   end
 
@@ -341,7 +465,7 @@ module slip_test
   // 0..31 never exceeds them, so the wider registers would only repeat signs
   assign spacing    = (slip_spacing == 4'd0) ? 4'd1 : slip_spacing;
   assign nsum_next  = nsum + 4'd1;
-  assign entry_next = !fresh && (nsum_next == spacing);
+  assign entry_next = !fresh && (nsum_next >= spacing);
   assign full       = (count == 6'd32);
   assign xold       = full ? 37'(signed'(read0)) : 37'sd0;
 
@@ -384,11 +508,11 @@ module slip_test
         entry <= entry_next;
       end
 
-      if (step == 5'd12) begin
+      if (step == 5'd13) begin
         s0[31:0] <= fresh ? 32'd0 : read1;
       end
 
-      if (step == 5'd13) begin
+      if (step == 5'd14) begin
         s1[31:0] <= fresh ? 32'd0 : read1;
       end
 
@@ -436,7 +560,7 @@ module slip_test
   // ==========================================================================
   // History memories
   // ==========================================================================
-  // Words 6, 1, 0, 2, 3, 4, 5, 7 are read into read1 at steps 7 to 14
+  // Words 6, 1, 0, 2, 8, 3, 4, 5, 7 are read into read1 at steps 7 to 15
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hist1_enable     <= 1'b0;
@@ -452,10 +576,11 @@ module slip_test
         5'd5:  hist1_address <= {job.channel, WORD_PREV2};
         5'd6:  hist1_address <= {job.channel, WORD_PREV1};
         5'd7:  hist1_address <= {job.channel, WORD_GF};
-        5'd8:  hist1_address <= {job.channel, WORD_GSUM};
-        5'd9:  hist1_address <= {job.channel, WORD_S0};
-        5'd10: hist1_address <= {job.channel, WORD_S1};
-        5'd11: hist1_address <= {job.channel, WORD_LEVEL};
+        5'd8:  hist1_address <= {job.channel, WORD_RESIDUE};
+        5'd9:  hist1_address <= {job.channel, WORD_GSUM};
+        5'd10: hist1_address <= {job.channel, WORD_S0};
+        5'd11: hist1_address <= {job.channel, WORD_S1};
+        5'd12: hist1_address <= {job.channel, WORD_LEVEL};
         5'd13: begin
           hist1_enable     <= 1'b1;
           hist1_write      <= 1'b1;
@@ -466,12 +591,16 @@ module slip_test
           hist1_address    <= {job.channel, WORD_PREV2};
           hist1_write_data <= job.ph2;
         end
-        5'd15: begin
+        5'd23: begin
+          hist1_enable     <= 1'b1;
           hist1_address    <= {job.channel, WORD_GF};
           hist1_write_data <= fresh ? 32'd0 : gf;
         end
+        5'd24: begin
+          hist1_address    <= {job.channel, WORD_RESIDUE};
+          hist1_write_data <= fresh ? 32'd0 : 32'(residue);
+        end
         5'd25: begin
-          hist1_enable     <= 1'b1;
           hist1_address    <= {job.channel, WORD_GSUM};
           hist1_write_data <= (fresh || entry) ? 32'd0 : gsum;
         end
@@ -491,7 +620,7 @@ module slip_test
           hist1_address    <= {job.channel, WORD_META};
           hist1_write_data <= fresh ? 32'd0 : meta_next;
         end
-        5'd12, 5'd16, 5'd30: begin
+        5'd15, 5'd30: begin
           hist1_enable <= 1'b0;
         end
         default: ;
