@@ -31,7 +31,7 @@ module config_regs
   input  logic [31:0]           timebase,
   input  logic [31:0]           pps_time,
   input  logic [15:0]           sample_overruns,
-  input  logic [7:0]            loop_latency_max,
+  input  logic [11:0]           loop_latency_max,
   input  logic [15:0]           queue_wait_max,
   input  logic [15:0]           record_drops,
   input  logic [LANES-1:0]      late_rate,
@@ -358,7 +358,7 @@ module config_regs
       INDEX_LOOP_GAINS:       global_value = {8'd0, loop_gains_bits};
       INDEX_FILTER_GAINS:     global_value = {20'd0, filter_gains_bits};
       INDEX_SAMPLE_OVERRUNS:  global_value = {16'd0, sample_overruns};
-      INDEX_LOOP_LATENCY_MAX: global_value = {24'd0, loop_latency_max};
+      INDEX_LOOP_LATENCY_MAX: global_value = {20'd0, loop_latency_max};
       INDEX_QUEUE_WAIT_MAX:   global_value = {16'd0, queue_wait_max};
       INDEX_RECORD_DROPS:     global_value = {16'd0, record_drops};
       INDEX_LATE_RATES:       global_value = {16'd0, late_rates};

@@ -23,7 +23,8 @@ module lane
   input  logic [1:0]  dump_sel_slot,
   output dump_t       dump_data,
   output logic [2:0]  tracking,
-  output logic        late_rate
+  output logic        late_rate,
+  output logic        rate_event
 );
 
   localparam logic [1:0] PARKED   = 2'd0;
@@ -100,6 +101,7 @@ module lane
   logic [31:0]            pending_rate [SLOTS][RATES];
   logic [RATES-1:0]       pending_valid [SLOTS];
   logic [COUNT_WIDTH-1:0] apply_count [SLOTS];
+  logic [SLOTS-1:0]       rates_new;
 
   dump_t                  dump_reg [SLOTS];
 
@@ -315,13 +317,26 @@ module lane
   // carrier NCOs
   logic [32:0] car1_sum;
   logic [32:0] car2_sum;
+  logic [15:0] car1_cyc_up;
+  logic [15:0] car1_cyc_down;
+  logic [15:0] car2_cyc_up;
+  logic [15:0] car2_cyc_down;
   logic [15:0] next_car1_cyc;
   logic [15:0] next_car2_cyc;
 
+  // Carrier rates are signed, so the cycle count moves by the carry less the
+  // rate's sign bit. Both neighbours of the count are formed beside the phase
+  // adder and the late carry only selects among them.
   assign car1_sum      = {1'b0, read_car1_phase} + {1'b0, read_car1_rate};
   assign car2_sum      = {1'b0, read_car2_phase} + {1'b0, read_car2_rate};
-  assign next_car1_cyc = read_car1_cyc + 16'(car1_sum[32]);
-  assign next_car2_cyc = read_car2_cyc + 16'(car2_sum[32]);
+  assign car1_cyc_up   = read_car1_cyc + 16'd1;
+  assign car1_cyc_down = read_car1_cyc - 16'd1;
+  assign car2_cyc_up   = read_car2_cyc + 16'd1;
+  assign car2_cyc_down = read_car2_cyc - 16'd1;
+  assign next_car1_cyc = (car1_sum[32] == read_car1_rate[31]) ? read_car1_cyc
+                       : car1_sum[32] ? car1_cyc_up : car1_cyc_down;
+  assign next_car2_cyc = (car2_sum[32] == read_car2_rate[31]) ? read_car2_cyc
+                       : car2_sum[32] ? car2_cyc_up : car2_cyc_down;
 
   // C/A generator taps for PRN 1..32
   function automatic logic [9:0] prn_taps(input logic [4:0] index);
@@ -754,6 +769,7 @@ module lane
   // ==========================================================================
   logic [SLOTS-1:0] start;
   logic [SLOTS-1:0] apply;
+  logic [SLOTS-1:0] rates_applied;
   logic [SLOTS-1:0] arm_write;
   logic [SLOTS-1:0] seed_code_write;
   logic [SLOTS-1:0] seed_chip_write;
@@ -774,6 +790,8 @@ module lane
         seed_rate_write[s][f] = parked_write[s] && staged_field == SEED_FIELD[f];
         rate_write[s][f]      = rate_accept[s] && staged_field == RATE_FIELD[f];
       end
+      rates_applied[s]    = apply[s] && (pending_valid[s][0] || rate_write[s][0])
+                                     && (pending_valid[s][1] || rate_write[s][1]);
     end
   end
 
@@ -811,6 +829,7 @@ module lane
         state[s]         <= PARKED;
         generation[s]    <= '0;
         pending_valid[s] <= '0;
+        rates_new[s]     <= 1'b0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -829,6 +848,12 @@ module lane
           end else if (rate_write[s][f]) begin
             pending_valid[s][f] <= 1'b1;
           end
+        end
+
+        if (rates_applied[s]) begin
+          rates_new[s] <= 1'b1;
+        end else if (code_write[s] || park_write[s]) begin
+          rates_new[s] <= 1'b0;
         end
       end
     end
@@ -1146,11 +1171,16 @@ module lane
     assign dump_reg[s]     = dump_value;
   end
 
+  // The rate event is high in stage 2 of the first sample after an apply of
+  // both carrier rates, the cycle after its NCOs load the sums of the new
+  // rates. It shares dump_slot, which is the stage 2 slot.
   always_ff @(posedge lane_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      late_rate <= 1'b0;
+      late_rate  <= 1'b0;
+      rate_event <= 1'b0;
     end else begin
-      late_rate <= |late_write;
+      late_rate  <= |late_write;
+      rate_event <= |(code_write & rates_new);
     end
   end
 

@@ -46,7 +46,9 @@ module loop_engine
   output logic [7:0]            sram_address,
   output logic [63:0]           sram_write_data,
   input  logic [63:0]           sram_read_data,
-  output logic [7:0]            loop_latency_max,
+  input  logic [LANES-1:0]      rate_event,
+  input  logic [2*LANES-1:0]    rate_slot,
+  output logic [11:0]           loop_latency_max,
   output logic [15:0]           queue_wait_max
 );
 
@@ -513,17 +515,14 @@ module loop_engine
   assign slip_job.l2q      = dump.l2q;
 
   // ==========================================================================
-  // Latency and queue wait
+  // Queue wait and rate latency
   // ==========================================================================
   // The wait is registered at the pop and compared a cycle later, to keep
   // the queue's head lookup off the compare path
-  assign latency = queue_wait[7:0] + 8'(step) - 8'd1;
-
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      queue_wait       <= 16'd0;
-      loop_latency_max <= 8'd0;
-      queue_wait_max   <= 16'd0;
+      queue_wait     <= 16'd0;
+      queue_wait_max <= 16'd0;
     end else begin
       if (q_pop) begin
         queue_wait <= q_wait;
@@ -532,10 +531,69 @@ module loop_engine
       if (busy && step == 5'd3 && queue_wait > queue_wait_max) begin
         queue_wait_max <= queue_wait;
       end
+    end
+  end
 
-      // A write presented at step s is held by the lane s - 1 cycles after the pop
-      if (busy && step == 5'd31 && uncontended_job && latency > loop_latency_max) begin
-        loop_latency_max <= latency;
+  // A write presented at step s is held by the lane s - 1 cycles after the
+  // pop, so at step 31 latency is the t of the next cycle and the count then
+  // holds t in every cycle.
+  logic                latency_clk;
+  logic                measuring;
+  logic [3:0]          measure_channel;
+  logic [11:0]         measure_count;
+  logic [CHANNELS-1:0] rates_used;
+  logic                measure_arm;
+  logic                measure_hit;
+  logic                measure_park;
+
+  assign latency = queue_wait[7:0] + 8'(step) - 8'd1;
+
+  clock_gate u_latency_gate (
+    .clk         (core_clk),
+    .enable      (busy || measuring),
+    .test_enable (clock_gate_test),
+    .gated_clk   (latency_clk)
+  );
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      rates_used[c] = rate_event[c / 3] && (rate_slot[2 * (c / 3) +: 2] == 2'(c % 3));
+    end
+  end
+
+  always_comb begin
+    measure_hit = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (measure_channel == 4'(c)) begin
+        measure_hit = rates_used[c];
+      end
+    end
+  end
+
+  // A park after the stale check leaves a new generation, and the lane then
+  // drops the rates, so such a job arms nothing
+  assign measure_arm  = busy && step == 5'd31 && uncontended_job && !stale && !measuring;
+  assign measure_park = park_valid && park_channel == measure_channel;
+
+  always_ff @(posedge latency_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      measuring        <= 1'b0;
+      measure_channel  <= 4'd0;
+      measure_count    <= 12'd0;
+      loop_latency_max <= 12'd0;
+    end else begin
+      if (measure_arm) begin
+        measuring       <= 1'b1;
+        measure_channel <= channel;
+        measure_count   <= 12'(latency);
+      end else if (measuring && (measure_hit || measure_park)) begin
+        measuring <= 1'b0;
+      end else if (measuring && measure_count != 12'hFFF) begin
+        measure_count <= measure_count + 12'd1;
+      end
+
+      if (measuring && measure_hit && !measure_park && measure_count > loop_latency_max) begin
+        loop_latency_max <= measure_count;
       end
     end
   end
