@@ -97,27 +97,36 @@ set_false_path -hold -from [get_ports rst_n]
 # Clock domain crossings
 # =============================================================================
 
-# Sample FIFO write pointer and overrun toggle into their synchronisers.
+# Sample FIFO write pointer and overrun toggle into their core_clk
+# synchronisers, and the FIFO words that they qualify.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous sample and core clocks.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
-# Sample FIFO read pointer and core reset state into the sample side.
+# Sample FIFO read pointer into the write side's synchroniser, and the sample
+# hold as seen on core_clk into the capture and write side reset synchronisers.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # No hold relation exists between the asynchronous core and sample clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
-# Request FIFO write pointer, reset holds and the link reset state.
+# Request FIFO write pointer, response FIFO and record buffer read pointers
+# and the host side state into their synchronisers, the request entry that
+# the write pointer qualifies, the sample hold and the link pulse into their
+# core_clk synchronisers, and the core hold into the core_clk reset
+# synchronisers.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous host and core clocks.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 
-# Record buffer and response FIFO write pointers and the core reset state.
+# Record buffer and response FIFO write pointers, the core side state and the
+# core reset state into their synchronisers, the response entry that its write
+# pointer qualifies, and the link pulse as seen on core_clk into the host side
+# FIFO reset synchroniser.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 # No hold relation exists between the asynchronous core and host clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
-# Sample hold request into the sample reset synchroniser.
+# Core hold into the sample FIFO write side reset synchroniser.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks smp_clk]
 # No hold relation exists between the asynchronous host and sample clocks.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks smp_clk]

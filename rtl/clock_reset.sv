@@ -24,6 +24,9 @@ module clock_reset (
   output logic rst_hfifo_host_n,
   output logic core_hold,
   output logic sample_hold,
+  output logic sample_hold_core,
+  output logic fifo_hold_core,
+  output logic link_pulse_core,
   output logic core_in_reset,
   output logic clock_gate_test
 );
@@ -56,6 +59,7 @@ module clock_reset (
   // Hold and link pulse flops
   // ==========================================================================
   logic       rst_host_n;
+  logic       fifo_hold;
   logic       link_pulse;
   logic [3:0] pulse_count;
 
@@ -72,9 +76,11 @@ module clock_reset (
     if (!rst_host_n) begin
       core_hold   <= 1'b0;
       sample_hold <= 1'b0;
+      fifo_hold   <= 1'b0;
     end else if (hold_write) begin
       core_hold   <= hold_core_value;
       sample_hold <= hold_sample_value;
+      fifo_hold   <= hold_core_value | hold_sample_value;
     end
   end
 
@@ -92,10 +98,41 @@ module clock_reset (
   end
 
   // ==========================================================================
+  // Holds and link pulse on core_clk
+  // ==========================================================================
+  // The sample hold and the link pulse assert their resets only through
+  // these flops, so both FIFO sides are reset, and the core side stopped,
+  // just after a core_clk edge. rst_n clears them directly. Their inputs are
+  // still 0 when rst_n is released.
+  sync_2ff u_fifo_hold_sync (
+    .clk   (core_clk_root),
+    .rst_n (rst_n),
+    .d     (fifo_hold),
+    .q     (fifo_hold_core)
+  );
+
+  sync_2ff u_sample_hold_sync (
+    .clk   (core_clk_root),
+    .rst_n (rst_n),
+    .d     (sample_hold),
+    .q     (sample_hold_core)
+  );
+
+  sync_2ff u_link_pulse_sync (
+    .clk   (core_clk_root),
+    .rst_n (rst_n),
+    .d     (link_pulse),
+    .q     (link_pulse_core)
+  );
+
+  // ==========================================================================
   // Reset requests per domain and FIFO unit
   // ==========================================================================
-  // Two holds that change on one edge can at worst lift a reset that stays
-  // asserted for a moment. They can never assert a false one.
+  // The core hold resets the whole core_clk domain, so it may assert the FIFO
+  // resets at once. Each other request is asserted by its core_clk copy and
+  // released by its own flop, since every synchroniser times the release.
+  // fifo_hold is set while either hold is, so a request that swaps the core
+  // hold for the sample hold keeps the sample FIFO in reset throughout.
   logic raw_core_n;
   logic raw_smp_n;
   logic raw_link_n;
@@ -103,10 +140,10 @@ module clock_reset (
   logic raw_hfifo_n;
 
   assign raw_core_n  = rst_n & ~core_hold;
-  assign raw_smp_n   = rst_n & ~sample_hold;
+  assign raw_smp_n   = rst_n & ~(sample_hold & sample_hold_core);
   assign raw_link_n  = rst_n & ~link_pulse;
-  assign raw_sfifo_n = rst_n & ~core_hold & ~sample_hold;
-  assign raw_hfifo_n = rst_n & ~core_hold & ~link_pulse;
+  assign raw_sfifo_n = rst_n & ~core_hold & ~(fifo_hold & fifo_hold_core);
+  assign raw_hfifo_n = rst_n & ~core_hold & ~(link_pulse & link_pulse_core);
 
   // ==========================================================================
   // Reset synchronisers
@@ -183,5 +220,31 @@ module clock_reset (
   );
 
   assign core_in_reset = core_hold | core_reset_seen;
+
+  // ==========================================================================
+  // Core side FIFO resets in step with core_clk
+  // ==========================================================================
+  // Outside rst_n, the core hold and test mode, each change of these resets
+  // must fall in the time step of a rising core_clk edge. A concurrent check
+  // sees core_clk as sampled before that step, so it must be 0, and its
+  // action block takes the exemptions as they stand after the step. A
+  // procedural check sees core_clk after the step, so it must be 1.
+  logic reset_exempt;
+
+  assign reset_exempt = !rst_n || core_hold || test_mode;
+
+  sfifo_fall_step: assert property (@(negedge rst_sfifo_core_n) !core_clk_root)
+    else sfifo_fall_exempt: assert (reset_exempt);
+  sfifo_rise_step: assert property (@(posedge rst_sfifo_core_n) !core_clk_root)
+    else sfifo_rise_exempt: assert (reset_exempt);
+  hfifo_fall_step: assert property (@(negedge rst_hfifo_core_n) !core_clk_root)
+    else hfifo_fall_exempt: assert (reset_exempt);
+  hfifo_rise_step: assert property (@(posedge rst_hfifo_core_n) !core_clk_root)
+    else hfifo_rise_exempt: assert (reset_exempt);
+
+  always @(negedge rst_sfifo_core_n) sfifo_fall_edge: assert (reset_exempt || core_clk_root);
+  always @(posedge rst_sfifo_core_n) sfifo_rise_edge: assert (reset_exempt || core_clk_root);
+  always @(negedge rst_hfifo_core_n) hfifo_fall_edge: assert (reset_exempt || core_clk_root);
+  always @(posedge rst_hfifo_core_n) hfifo_rise_edge: assert (reset_exempt || core_clk_root);
 
 endmodule

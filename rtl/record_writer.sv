@@ -5,6 +5,7 @@ module record_writer (
   input  logic         core_clk,
   input  logic         rst_core_n,
   input  logic         rst_hfifo_core_n,
+  input  logic         link_pulse_core,
   input  logic         clock_gate_test,
   input  logic         filter_valid,
   input  logic [159:0] filter_data,
@@ -79,7 +80,9 @@ module record_writer (
   // Arbitration
   // ==========================================================================
   // Round robin between the two sources. A record is either written whole
-  // or dropped whole.
+  // or dropped whole. The link pulse asserts this side's reset from the same
+  // core_clk flop, so while it is seen every offered record is dropped
+  // without reading the state that the reset clears.
   typedef enum logic {
     WRITER_IDLE,
     WRITER_WRITE
@@ -103,9 +106,9 @@ module record_writer (
   assign offered      = filter_valid || slip_valid;
   assign pick_slip    = slip_valid && (!filter_valid || !last_slip);
   assign space_ok     = (write_pointer - read_pointer) <= FILL_LIMIT;
-  assign record_start = writer_state == WRITER_IDLE && offered && buffer_ready && space_ok;
-  assign record_drop  = writer_state == WRITER_IDLE && offered && !(buffer_ready && space_ok);
-  assign last_word    = writer_state == WRITER_WRITE && word_index == 3'(RECORD_WORDS - 1);
+  assign record_start = !link_pulse_core && writer_state == WRITER_IDLE && offered && buffer_ready && space_ok;
+  assign record_drop  = offered && (link_pulse_core || (writer_state == WRITER_IDLE && !(buffer_ready && space_ok)));
+  assign last_word    = !link_pulse_core && writer_state == WRITER_WRITE && word_index == 3'(RECORD_WORDS - 1);
 
   assign filter_ready = (record_drop && !pick_slip) || (last_word && !source_slip);
   assign slip_ready   = (record_drop && pick_slip) || (last_word && source_slip);
@@ -204,6 +207,7 @@ module record_writer (
   // Gate enable
   // ==========================================================================
   assign clock_enable = offered
+                     || link_pulse_core
                      || writer_state != WRITER_IDLE
                      || publish_pointer != commit_pointer
                      || sram_enable;

@@ -8,6 +8,7 @@ module sample_if (
   input  logic        rst_sfifo_smp_n,
   input  logic        rst_sfifo_core_n,
   input  logic        rst_core_n,
+  input  logic        fifo_hold_core,
   input  logic        clock_gate_test,
   input  logic [7:0]  sample_pins,
   input  logic        fifo_pop,
@@ -118,7 +119,9 @@ module sample_if (
     .q     (write_gray_core)
   );
 
-  assign fifo_empty = read_gray == write_gray_core;
+  // The hold asserts the read side's reset from the same core_clk flop, and
+  // shows the FIFO empty at once so that no pop follows the reset's clear.
+  assign fifo_empty = read_gray == write_gray_core || fifo_hold_core;
   assign fifo_word  = memory[read_pointer[2:0]];
 
   clock_gate u_read_gate (
@@ -142,7 +145,8 @@ module sample_if (
   // Overrun count
   // ==========================================================================
   // Toggle, synchroniser and edge flop all clear with the FIFO reset, which
-  // reaches both sides at once, so a sample reset never counts as an overrun.
+  // both sides take from one core_clk flop, so a sample reset never counts as
+  // an overrun.
   logic overrun_level;
   logic overrun_previous;
   logic overrun_clk;

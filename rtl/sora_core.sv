@@ -53,6 +53,9 @@ module sora_core
   logic link_reset_request;
   logic core_hold;
   logic sample_hold;
+  logic sample_hold_core;
+  logic fifo_hold_core;
+  logic link_pulse_core;
   logic core_in_reset;
 
   clock_reset u_clock_reset (
@@ -78,6 +81,9 @@ module sora_core
     .rst_hfifo_host_n   (rst_hfifo_host_n),
     .core_hold          (core_hold),
     .sample_hold        (sample_hold),
+    .sample_hold_core   (sample_hold_core),
+    .fifo_hold_core     (fifo_hold_core),
+    .link_pulse_core    (link_pulse_core),
     .core_in_reset      (core_in_reset),
     .clock_gate_test    (clock_gate_test)
   );
@@ -97,6 +103,7 @@ module sora_core
     .rst_sfifo_smp_n  (rst_sfifo_smp_n),
     .rst_sfifo_core_n (rst_sfifo_core_n),
     .rst_core_n       (rst_core_n),
+    .fifo_hold_core   (fifo_hold_core),
     .clock_gate_test  (clock_gate_test),
     .sample_pins      ({smp_l2_q, smp_l2_i, smp_l1_q, smp_l1_i}),
     .fifo_pop         (fifo_pop),
@@ -164,6 +171,7 @@ module sora_core
   dump_t                 dump_data;
   logic [3*LANES-1:0]    lane_tracking;
   logic [LANES-1:0]      late_rate;
+  logic [LANES-1:0]      rate_event;
 
   // Lane write port: the loop engine always wins, the host path waits
   assign cfg_wr_ready  = !eng_wr_valid;
@@ -198,7 +206,8 @@ module sora_core
       .dump_sel_slot   (dump_sel_slot),
       .dump_data       (lane_dump[lane_index]),
       .tracking        (lane_tracking[3*lane_index +: 3]),
-      .late_rate       (late_rate[lane_index])
+      .late_rate       (late_rate[lane_index]),
+      .rate_event      (rate_event[lane_index])
     );
   end
 
@@ -252,7 +261,7 @@ module sora_core
   logic [7:0]            loop_address;
   logic [63:0]           loop_write_data;
   logic [63:0]           loop_read_data;
-  logic [7:0]            loop_latency_max;
+  logic [11:0]           loop_latency_max;
   logic [15:0]           queue_wait_max;
 
   loop_engine #(
@@ -298,6 +307,8 @@ module sora_core
     .sram_address     (loop_address),
     .sram_write_data  (loop_write_data),
     .sram_read_data   (loop_read_data),
+    .rate_event       (rate_event),
+    .rate_slot        (dump_slot),
     .loop_latency_max (loop_latency_max),
     .queue_wait_max   (queue_wait_max)
   );
@@ -489,6 +500,7 @@ module sora_core
     .core_clk         (core_clk_root),
     .rst_core_n       (rst_core_n),
     .rst_hfifo_core_n (rst_hfifo_core_n),
+    .link_pulse_core  (link_pulse_core),
     .clock_gate_test  (clock_gate_test),
     .filter_valid     (filter_rec_valid),
     .filter_data      (filter_rec_data),

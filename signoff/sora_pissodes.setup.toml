@@ -144,10 +144,20 @@ modes  = ["func"]
 reason = "asserted asynchronously and released through a reset synchroniser in each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clock_reset.sample_hold", "u_core.u_clock_reset.fifo_hold", "u_core.u_clock_reset.link_pulse"]
+reason = "sample hold, sample FIFO hold and link pulse on host_clk, each into its own two-flop synchroniser on core_clk"
+
+[[crossing]]
 scheme = "reset"
-from   = ["u_core.u_clock_reset.core_hold", "u_core.u_clock_reset.sample_hold", "u_core.u_clock_reset.link_pulse",
-          "u_core.u_clock_reset.u_core_sync.stage2", "u_core.u_host_link.core_live", "u_core.u_host_link.host_live"]
-reason = "held reset requests on host_clk and each FIFO side's reset state, into the other domains' reset synchronisers"
+from   = ["u_core.u_clock_reset.core_hold", "u_core.u_clock_reset.u_sample_hold_sync.stage2",
+          "u_core.u_clock_reset.u_fifo_hold_sync.stage2", "u_core.u_clock_reset.u_link_pulse_sync.stage2"]
+reason = "core hold on host_clk into the core_clk and FIFO reset synchronisers, and the sample hold, sample FIFO hold and link pulse as seen on core_clk into the smp_clk and FIFO reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clock_reset.u_core_sync.stage2", "u_core.u_host_link.core_live", "u_core.u_host_link.host_live"]
+reason = "core reset state and each request or response FIFO side's reset state, into a level synchroniser of the other domain"
 
 [[crossing]]
 scheme = "qualified"
