@@ -46,8 +46,21 @@ rates change. model/test_model.py checks it against a plain sample-by-sample
 implementation of the same sections. The stimulus is compared over the first
 20,000 samples of the workload and over 32,000 samples with a slip, and the
 lane over 2 to 4 dumps of four channels, one of them with the L2 code offset
-d = -4. That check shares the code generator and the random streams with the
-model, so it does not check the reading of the specification itself.
+d = -4 and one at zero IF with negative carrier rates. That check shares the
+code generator and the random streams with the model, so it does not check the
+reading of the specification itself.
+
+The model follows the rules of the current interface specification that the
+first release did not. Carrier rates are signed, so {car_cyc, car_phase}
+advances by the sign-extended rate (sections 5.2 and 6.3). An entry of the
+slip test is made when nsum reaches or passes SLIP_SPACING, and a statistics
+interval ends when n reaches or passes max(2, STATS_INTERVAL), so a value
+lowered below the count closes the entry or interval at the next dump or
+100 Hz sample (sections 7.5 and 8). The slip test forms 77/60 of d2 with the
+remainder q carried from dump to dump, 77/60 of e2p by floor division, and the
+prediction as floor((33 S1 - 341 S0) / 5456), all at full width (section 7.5).
+Host writes of STATS_INTERVAL, SLIP_SPACING and SLIP_THRESHOLD listed in a
+scenario apply from the first dump or 100 Hz sample at or after their TB.
 
 ================
 2. Signal plan
@@ -55,7 +68,13 @@ model, so it does not check the reading of the specification itself.
 
 All scenarios use the signal plan below. The intermediate frequencies are in
 the ratio 60/77, so that the geometry-free phase of the slip test carries no
-intermediate-frequency ramp.
+intermediate-frequency ramp. Two satellites depart from it on purpose. PRN 11
+of the workload is at zero IF with an L1 Doppler of -3,324 Hz, so both carrier
+rates are negative (SEED_L1_RATE 0xFFFA_4BD0, SEED_L2_RATE 0xFFFB_8E31). The
+unstepped satellite of the slip case (PRN 16, channel 1) has an L1 Doppler of
++12,000 Hz and no L2 Doppler, so its geometry-free phase ramps by about
+212,000 units of 2^-16 cycle a dump and its history entries form a line that
+reaches about 7 million by dump 34.
 
 =========================  ===================================================
 Quantity                   Value
@@ -65,7 +84,7 @@ L1 intermediate frequency  4.62 MHz plus the L1 Doppler
 L2 intermediate frequency  3.60 MHz plus 60/77 of the L1 Doppler
 P code rate                3.7 x (10.23 MHz + L1 Doppler / 154)
 C/A epoch                  about 10,322 samples
-L1 Doppler                 -4,200 Hz to +4,800 Hz
+L1 Doppler                 -4,200 Hz to +4,800 Hz, and +12,000 Hz on PRN 16
 =========================  ===================================================
 
 The code runs 3.7 times faster than the real P code, at 0.991 P chips per
@@ -86,25 +105,26 @@ are -T r1 and -T r2, which puts the signal phase at 0 at sample T.
 
 The four scenarios are summarised below. Each writes the reset value of
 LOOP_GAINS (0x000B_0A0A), FILTER_GAINS 0x0000_0686 and CONTROL 0x7. The slip
-scenario also lists two register writes during the run, which the model
-applies from the dump at their TB on.
+scenario also lists four register writes during the run, three at TB 418,000
+and SLIP_SPACING 1 at TB 439,000.
 
-===========  ========  =============  ==========  =====  ==============  ==============  =================================
-Scenario     Channels  Scintillation  Run length  Stats  Spacing         Threshold       Expected records
-===========  ========  =============  ==========  =====  ==============  ==============  =================================
-workload     6         on             413,500     3      1               0x10000         18 of type 8, 6 of type 9
-record_full  6         on             496,100     2      1               0               18 of type 8, 6 of type 9,
-                                                                                         90 of type A
-slip         4         off            454,800     1      0, 2 from       10,000, 0 from  12 of type 8, 4 of type 9,
-                                                         TB 418,000      TB 418,000      12 of type A
-seed_idle    1         off            207,000     4      1               0x10000         1 of type 8
-===========  ========  =============  ==========  =====  ==============  ==============  =================================
+===========  ========  =============  ==========  ==========  ================  ==============  ============================
+Scenario     Channels  Scintillation  Run length  Stats       Spacing           Threshold       Expected records
+===========  ========  =============  ==========  ==========  ================  ==============  ============================
+workload     6         on             413,500     2           1                 0x10000         18 of type 8, 6 of type 9
+record_full  6         on             496,100     2           1                 0               18 of type 8, 6 of type 9,
+                                                                                                90 of type A
+slip         5         off            516,700     4, 2 from   0, 3 from         10,000, 0 from  20 of type 8, 5 of type 9,
+                                                  TB 418,000  TB 418,000, 1     TB 418,000      44 of type A
+                                                              from TB 439,000
+seed_idle    1         off            207,000     1           1                 0x10000         1 of type 8
+===========  ========  =============  ==========  ==========  ================  ==============  ============================
 
 Each run ends shortly after the last record that its testbench run reads.
 In every scenario the first 100 Hz sample, at dump 10, only initialises the
 filter engine, so the first type 8 record comes from dump 20 (TB 206,448 in
 seed_idle). A STATS_INTERVAL below 2 acts as 2, and a SLIP_SPACING of 0 acts
-as 1.
+as 1. The nine-channel cases have 36, 171 and 97 records.
 
 The slip test's form and threshold below were chosen with two dumps per
 history entry. The slip scenario now uses one dump per entry up to its step,
@@ -131,8 +151,8 @@ L2 loop pulls its NCO back over dumps 71 to 74.
 
 With SLIP_SPACING 2 the history is full after dump 65. Entry 33 (dumps 66 and
 67) is tested clean, so the subtraction of the oldest entry is exercised before
-the slip. Entry 35 (dumps 70 and 71) raises the slip record of each channel, at
-TB 732,876 on channel 1 and 732,879 on channel 0. The slip is then taken into
+the slip. Entry 35 (dumps 70 and 71) raises the slip record of each stepped
+channel, at TB 732,876 to 732,879. The slip is then taken into
 the level L, so the later entries are tested against the unstepped fit and raise
 no further record. The run ends 621 samples
 after the later record, which leaves about 16 us for both records to leave the
@@ -141,9 +161,12 @@ chip.
 4.2 Threshold
 =============
 
-SLIP_THRESHOLD is set from the residuals of the model itself, taken over the
-scenario seeds 1 to 10. The clean figures come from runs of 1,600,000 samples
-without a step, which give 45 entries with a full history per channel.
+SLIP_THRESHOLD was set from the residuals of the model with the constants of
+the first release, taken over the scenario seeds 1 to 10. The clean figures
+come from runs of 1,600,000 samples without a step, which give 45 entries with
+a full history per channel. With the exact constants the checks of seeds 2 to
+7 give a clean rms of 2,672 and a largest clean residual of 9,572 over 1,080
+entries, and every seed still gives one record per channel for the step.
 
 =====================================================  ===============
 Residual abs(r)                                        Value
@@ -197,14 +220,53 @@ The mean prompt magnitude abs(ip) + abs(qp) is 8,000 to 12,200 and the
 workload raises no slip record, with the largest residual at 9,934.
 
 ===============
-6. Regeneration
+6. Rule checks
 ===============
 
-``python3 model/gen_cases.py`` rewrites all six files in tests/cases/ in about
-4 seconds, and ``python3 model/gen_cases.py slip`` rewrites one scenario.
+model/test_model.py checks the slip test and filter engine rules at the level
+of their formulas, without samples. Each check also runs a variant with the
+rule of the first release and must see it fail, which is its bad-input case.
+The checks and their results are listed below.
+
+===================================  ==================================================  ===============================
+Check                                Input                                               Result, first release's rule
+===================================  ==================================================  ===============================
+R2 of d2 with remainder              20,000 steps of random and extreme d2, against      exact, q within 0 to 59
+                                     floor(77 sum(d2) / 60)
+77/60 of e2p                         every value from -10,430 to 10,430                  exact
+prediction                           100,000 random S0 [40] and S1 [48]                  exact
+lines through the fit                300 constant or straight lines of 40 entries at     residual 0, up to 3.9 million
+                                     levels up to 2^30
+SLIP_SPACING lowered                 3 lowered to 1 at nsum = 2                          entry at the next dump, none
+STATS_INTERVAL lowered               4 lowered to 2 at n = 3                             N = 4, 2, 2, no record
+geometric motion                     zero IF, L1 +4,500 Hz, L2 60/77 of it, one dump     no slip in 30 minutes (largest
+                                     a millisecond, SLIP_SPACING 10, SLIP_THRESHOLD      residual 4), first slip at
+                                     0x1_0000, no noise                                  15.30 minutes
+zero IF (workload channel 1)         PRN 11 at -3,324 Hz                                 no slip record, 7 records with
+                                                                                         a carry-only cycle count
+level fit (slip channel 1)           entries to about 7 million, threshold 10,000        no record, records at dumps 34
+                                                                                         and 37
+===================================  ==================================================  ===============================
+
+The geometric motion check takes the 48-bit NCO phase after each 38,192
+samples and feeds {cyc16, phase16} to the slip test, 1.8 million dumps in
+about 3 seconds. The zero-IF check also runs the same satellite at +3,324 Hz
+and requires both sigma-phi values of the statistics record to be within a
+factor of 3 of those at -3,324 Hz, which they are (355 and 367 against 728 and
+215). The statistics record holds only two 100 Hz samples, so closer agreement
+cannot be asked for. The carry-only cycle count is formed from the model's own
+dumps by adding one cycle per processed sample to both phases, which is what a
+count by the carry alone gives for negative rates on both bands.
+
+================
+7. Regeneration
+================
+
+``python3 model/gen_cases.py`` rewrites the fourteen case files in tests/cases/
+in about 6 seconds, and ``python3 model/gen_cases.py slip`` rewrites one scenario.
 ``python3 model/gen_cases.py --length 400000 workload`` writes a shorter
 workload with the records that fall within it (18 at that length). Each file
 opens with a comment line naming its generator and options, which
 ``$readmemh`` skips. ``python3 model/test_model.py`` repeats the cross-checks,
-the tracking figures and the slip checks of section 4 for the seeds 1 to 7 in
-about 20 seconds and ends with ALL PASS.
+the tracking figures, the rule checks of section 7 and the slip checks of
+section 4 for the seeds 1 to 7 in about 35 seconds and ends with ALL PASS.

@@ -41,14 +41,16 @@ Parameter              Meaning
 =====================  ======================================================
 prn                    1 to 32
 A1c, A1p, A2p          amplitudes of L1 C/A, L1 P(Y) and L2 P(Y), integers
-r1, r2                 carrier rates, 2^-32 cycles per sample
-rc                     code rate, 2^-32 P chips per sample
+r1, r2                 carrier rates, 2^-32 cycles per sample, two's complement
+rc                     code rate, 2^-32 P chips per sample, unsigned
 D                      L2 code delay, -4 to 3 samples
 th1, th2               carrier phases at sample 0, 2^-32 cycles
 =====================  ======================================================
 
 The noise has a standard deviation of about 148, so amplitudes are given
-against that figure.
+against that figure. A satellite at zero IF has carrier rates of its Doppler
+alone, which are negative for a negative Doppler. Phases are kept modulo 2^32,
+so the generator treats a negative rate like any other rate word.
 
 Each satellite has a true code generator with exactly the lane's state and
 step rule (interface specification, section 6.3, steps 1 and 6, without the
@@ -104,9 +106,10 @@ scintillation is 77/60 of L1's.
 
 A cycle slip is injected at a given sample s as a step of 0x4CCC_CCCD (0.3
 cycle) in the L1 phase only, made in the phase step after sample s, so sample
-s + 1 is the first to carry it. The Costas loop then relocks at its other
-stable point, and the L1 NCO moves by -0.2 cycle, which is a loop slip on L1
-alone.
+s + 1 is the first to carry it. Every satellite is stepped unless bit 0 of its
+scenario word 50 + 20k is set (section 6). The Costas loop then relocks at its
+other stable point, and the L1 NCO moves by -0.2 cycle, which is a loop slip on
+L1 alone.
 
 =============
 5. Seeding
@@ -130,8 +133,8 @@ the stimulus tap hs[0].
 
 A scenario file ``<run>.scn.hex`` in tests/cases/ is read with ``$readmemh``.
 It holds one 32-bit hex word per line after a first comment line that names
-its generator. Its words are listed below, with satellite k at words 20 + 20k
-to 39 + 20k.
+its generator. Its words are listed below, with satellite k at words 32 + 20k
+to 51 + 20k.
 
 ================  =================================================================
 Word              Content
@@ -148,21 +151,23 @@ Word              Content
 9                 SLIP_THRESHOLD
 10                CONTROL
 11                run length in samples from TB 0
-12..19            reserved, 0
-20k + 20          channel that the satellite is seeded into
-20k + 21          prn (1 to 32)
-20k + 22..24      A1c, A1p, A2p
-20k + 25..27      r1, r2, rc
-20k + 28          D, signed 32 bits
-20k + 29, 30      th1 and th2 at TB 0
-20k + 31          start sample T
-20k + 32..34      SEED_L1_RATE, SEED_L2_RATE, SEED_CODE_RATE
-20k + 35..37      SEED_CODE, SEED_CHIP (with d), SEED_PCODE, the state S_(T-1)
-20k + 38, 39      reserved
+12..31            up to six register writes during the run, each as TB, address and
+                  value, the list ending with a TB of 0xFFFF_FFFF, then 0
+32 + 20k          channel that the satellite is seeded into
+33 + 20k          prn (1 to 32)
+34..36 + 20k      A1c, A1p, A2p
+37..39 + 20k      r1, r2, rc
+40 + 20k          D, signed 32 bits
+41, 42 + 20k      th1 and th2 at TB 0
+43 + 20k          start sample T
+44..46 + 20k      SEED_L1_RATE, SEED_L2_RATE, SEED_CODE_RATE
+47..49 + 20k      SEED_CODE, SEED_CHIP (with d), SEED_PCODE, the state S_(T-1)
+50 + 20k          [0] satellite not stepped by the cycle slip
+51 + 20k          reserved
 ================  =================================================================
 
 The testbench writes words 5 to 10 into their registers before it seeds the
-channels.
+channels. It makes each listed register write once the pins reach its TB.
 
 =======================
 7. Expected-output file

@@ -155,12 +155,9 @@ lane. A missing case file fails the run as well. In the development runs at
 nine channels these checks failed with the six-channel cases put in place of
 the nine-channel ones, and the run failed with a case file missing.
 
-At six channels the bench loads the same files as before. In the development
-runs it printed the same lines for all twelve runs as the bench before the
-change, apart from file paths and CPU times. The committed six-channel workload
-and record_full case files were kept byte for byte. They differ from what the
-generator now writes in scenario words 12 and 13, the end of the register-write
-list, which only the slip run reads.
+Every case file in tests/cases/ is written by the model's generator, as its
+first line states, and the files of both levels come from the same generator
+run.
 
 =======
 2. Runs
@@ -176,7 +173,7 @@ review) that each one covers.
 Run                    Checks                                                                  Findings
 =====================  ======================================================================  ====================
 workload               every channel tracking, records bit-exact, latency and overrun          DR-1, DR-3, DR-13,
-                       figures, no drop, no late rate write                                    DR-15, S-2, S-5
+                       figures, no drop, no late rate write, zero-IF channel                   DR-15, S-2, S-5
 idle                   samples running with every channel parked, reset values, errors,        DR-8
                        PPS, time mark, a quiet window for idle power
 requests               one outstanding request, drops counted, gaps, ready toggling            DR-4
@@ -190,28 +187,61 @@ epochs_park_reseed     coincident epochs, park with the dump queued, reseed     
                                                                                                S-6
 seed_idle              one channel seeded from full idle, records bit-exact, lane writes in    DR-1, DR-11, S-2,
                        empty frames                                                            S-5
-slip                   L1 phase step, slip record in every lane, alarm and flag clearing       S-1
+slip                   L1 phase step, slip record in every lane, alarm and flag clearing,      S-1
+                       fit at a large level, SLIP_SPACING and STATS_INTERVAL lowered
 overrun                core_clk too slow for the samples, every word popped or counted
 =====================  ======================================================================  ====================
+
+The rules that the first release broke are covered as listed below. Every
+check but the last failed on the RTL of the first release (section 3.2).
+
+====================================================  ==================  ===============================================
+Rule (interface specification)                        Run                 Check
+====================================================  ==================  ===============================================
+SLIP_SPACING lowered below nsum (7.5)                 slip                record of dump 43 on every channel
+STATS_INTERVAL lowered below n (8)                    slip                statistics record of dump 50 with N = 4
+exact 77/60 and fit (7.5)                             slip                no record from channel 1 before the step,
+                                                                          every slip record bit-exact
+signed carrier rates (5.2, 6.3)                       workload            channel 1 at zero IF, -3,324 Hz, no slip
+                                                                          record, statistics record bit-exact
+LOOP_LATENCY_MAX to the first sample with new rates   workload            801 to 808 cycles
+(7.2)
+STATS_INTERVAL 1 acts as 2 (5.1)                      seed_idle           no statistics record with the 100 Hz record
+====================================================  ==================  ===============================================
 
 2.2 workload
 ============
 
 The workload case places one satellite on each channel with the scenario's
 gains. At six channels these are six of the nine planned satellites, and at
-nine channels all nine. The run lasts the scenario's run length of 413,500
-samples at both levels, to dump 40 of the channels. STATS_INTERVAL is 3, so
+nine channels all nine. PRN 11 is at zero IF with an L1 Doppler of -3,324 Hz,
+seeded with SEED_L1_RATE 0xFFFA_4BD0 and SEED_L2_RATE 0xFFFB_8E31 (channel 1
+at six channels, channel 2 at nine). The run lasts the scenario's run length
+of 413,500 samples at both levels, to dump 40 of the channels, so entries 34
+to 40 of the slip test are tested with a full history. STATS_INTERVAL is 2, so
 each channel sends 100 Hz records at dumps 20, 30 and 40 and a statistics
-record over three samples at dump 40, 24 records at six channels and 36 at
-nine. Every expected record must arrive and match. Once every channel has made
+record over two samples at dump 30, 24 records at six channels and 36 at
+nine. The run fails if the case lists any slip record, so the zero-IF channel
+must raise none. A cycle count that ignores the sign of the rate adds one
+cycle per sample and gives that channel a slip record at every tested entry. Every expected record must arrive and match. Once every channel has made
 its first dump, the run writes 1 to SLIP_FLAGS. The value is the park command
 and the address has bits 7:4 at 0, as the registers of channel 0 do, so a write
 that was taken as a park of channel 0 would restart its engines from their
 fresh state and its records would no longer match. No slip has occurred by
 then, so the write must change nothing. The run then reads LOOP_LATENCY_MAX and
 SAMPLE_OVERRUNS and prints them as ``FIGURE loop_latency_cycles`` and
-``FIGURE sample_overruns``. The latency must be exactly 32 core cycles at both
-levels, as the loop engine's schedule states, and the overrun count must be 0.
+``FIGURE sample_overruns``. The overrun count must be 0.
+
+The latency runs from the dump event to the cycle in which the lane processes
+the sample 256 after the dump sample, so it spans the pops of two words
+written 256 sample periods apart, 256 x 26.18 / 8.333 = 804.3 core cycles. A
+word's write pointer is seen a fixed number of core edges after the write,
+which spreads the pop by less than one cycle, and the word is popped 0 to 2
+cycles later at the start of the next frame. The FIFO holds no backlog,
+because a frame of 25.0 ns is shorter than a sample period. Each pop therefore
+lies within 3 cycles of its nominal place, and the largest latency must lie
+between floor(804.3) - 3 = 801 and ceil(804.3) + 3 = 808 cycles at both
+levels. The bench forms the bounds from its own clock periods.
 RECORD_DROPS and LATE_RATES must be 0, and SLIP_FLAGS and ``slip_alarm`` must
 agree with the slip records of the model. The run also prints
 ``FIGURE load_from_ns`` and ``FIGURE load_to_ns`` around the stretch in which
@@ -394,7 +424,9 @@ The seed registers of the seed_idle channel are written before the samples
 start. The arm is sent after 100 samples, while every channel is parked and
 every lane gated, so the seed reaches the lane through its staging register.
 The channel must then be armed, tracking from its start sample, and its record
-must match the model.
+must match the model. STATS_INTERVAL is 1, which acts as 2, so the 100 Hz
+sample of dump 20 is the first of an interval and must not come with a
+statistics record.
 
 While channel 0 tracks, the run also writes lane 0 in empty frames. In such a
 cycle the lane clock opens for the write alone, and the channel must not
@@ -429,34 +461,46 @@ the watchdog. LATE_RATES and RECORD_DROPS must read 0 at the end.
 2.12 slip
 =========
 
-The four satellites of the six-channel slip case are tracked on channels 0, 2,
-4 and 5, in both lanes. At nine channels two more are tracked on channels 6
-and 7, slots 0 and 1 of the third lane, so that every slot is tested in two of
-the three lanes. The run fails at its start unless the case lists a slip
-record in every lane. An L1 phase step of 0.3 cycle is applied at the
+The four stepped satellites of the six-channel slip case are tracked on
+channels 0, 2, 4 and 5, in both lanes. At nine channels two more are tracked on
+channels 6 and 7, slots 0 and 1 of the third lane, so that every slot is tested
+in two of the three lanes. The run fails at its start unless the case lists a
+slip record in every lane. An L1 phase step of 0.3 cycle is applied at the
 scenario's sample. SLIP_SPACING is 0, which acts as 1, so the history is full
 after dump 33, and entries 34 and 35 are tested clean before the step, which
 comes right after dump 35. Entries of one dump carry about half the step of
-two-dump entries, so SLIP_THRESHOLD is 10,000. The slip records fall on dumps
-39 and 40. ``slip_alarm`` must stay low until the sample of the first expected
-slip record and must be high when a slip record arrives.
+two-dump entries, so SLIP_THRESHOLD is 10,000. The slip records fall on dump
+39. ``slip_alarm`` must stay low until the sample of the first expected slip
+record and must be high when a slip record arrives.
 
-At TB 418,000, between dumps 40 and 41, the run writes SLIP_SPACING 2 and
-SLIP_THRESHOLD 0. Dumps 41 and 43 then add to an entry without testing it,
-and dumps 42 and 44 each make a slip record whatever their residual. The
-record of dump 44 rests on the oldest history word, read at dump 42, which a
-history write enabled at dump 41, a dump without an entry, would have
-overwritten. The run ends after dump 44, at 454,800 samples. STATS_INTERVAL is
-1, which acts as 2, so statistics records are made at dump 30. All records
-must match the model, 28 at six channels and 42 at nine.
+Channel 1 at both levels tracks a satellite that the step leaves alone, with
+an L1 Doppler of +12,000 Hz and no L2 Doppler. Its geometry-free phase ramps
+by about 212,000 units a dump, so its entries form a line that reaches about
+7 million by dump 34. The exact fit predicts such a line, and the channel must
+raise no slip record before TB 418,000. The fit constants of the first release
+are 0.2 to 0.3 % off at that level, which gave records at dumps 34 and 37.
+
+At TB 418,000, between dumps 40 and 41, the run writes SLIP_SPACING 3,
+SLIP_THRESHOLD 0 and STATS_INTERVAL 2, and at TB 439,000, between dumps 42 and
+43, SLIP_SPACING 1. Dumps 41 and 42 add to an entry without testing it, and
+dump 43 finds nsum = 3 above the new spacing and closes that entry. From dump
+43 on every dump makes an entry and, with the threshold at 0, a slip record
+on every channel. The record of dump 44 rests on the oldest history word, read
+at dump 43, which a history write enabled at dump 41 or 42, dumps without an
+entry, would have overwritten. STATS_INTERVAL is 4 from the start, so the
+100 Hz samples of dumps 20, 30 and 40 count 1 to 3, and the write of 2 lies
+below that count. Dump 50 must then close the interval with N = 4 on every
+channel, and the run fails at its start unless the case lists such a record
+for each. The run ends after dump 50, at 516,700 samples. All records must
+match the model, 69 at six channels and 97 at nine.
 SLIP_FLAGS must show the channels that slipped, a write of 1 to the other bits
 must leave it unchanged, and a write of 1 to its set bits must clear it and
 drop ``slip_alarm``.
 
 The case's register writes are listed in scenario words 12 to 19 as TB,
 address and value, and the model applies each from the dump at that TB on.
-In the model's own checks, seed 1 gives exactly one slip record per channel
-for the step. Without a step, one dump per entry gave residuals of at most
+In the model's own checks, seed 1 gives exactly one slip record per stepped
+channel for the step. Without a step, one dump per entry gave residuals of at most
 5,869 (1,690 rms) over 1,600,000 samples of seeds 1 to 7, against the
 threshold of 10,000. The model's checks of two steps and of seeds 2 to 7
 keep two dumps per entry and a threshold of 12,000, because with one dump
@@ -522,8 +566,9 @@ overrun                0.59 ms     0.4 s     pass    1,684 overruns of 20,747 wo
                                                      each of the four stalls
 =====================  ==========  ========  ======  ==========================================================
 
-The record_full line was compared with the logs of the same run in the
-unmutated bench in the sign-off's mutants check and in ``make bench-4state``
+The workload and slip lines are those of release 1.0, and section 3.2 gives
+them with the repairs. The record_full line was compared with the logs of the
+same run in the unmutated bench in the sign-off's mutants check and in ``make bench-4state``
 of run r27, which print the same counts and 13.396 ms simulated. The count of
 records on the pins takes every record that the link delivered, aborted
 records and those after the last compared time included, so it is not the
@@ -733,6 +778,56 @@ same figures with the eleven runs alone, without record_full. Its survivors
 are the four of section 4. The mutant of the slip test's history enable held
 on, which the earlier two-dump slip case caught, is caught by the record of
 dump 44 (section 2.12).
+
+3.2 Rule checks on the first release
+====================================
+
+The checks of section 2.1 were run in Verilator against the RTL of release
+1.0 (commit 90fa33f), with the bench and cases that carry them, at both
+levels. Every other run passed there. The first errors of the two runs that
+failed are listed below, and the runs were repeated with ``+errors=200`` to
+show every check.
+
+.. code-block:: text
+
+   ERROR 9263023.1 ns workload: record not in the expected list: a1000000 00055aef 87026318 a51764a3 00000000
+   ERROR 10950483.1 ns workload: LOOP_LATENCY_MAX is 32, 256 sample periods of 26.18 ns give 801 to 808 core cycles
+   ERROR 9249423.1 ns slip: slip_alarm raised where no slip may be seen
+   ERROR 9251263.1 ns slip: record not in the expected list: a1000000 00055aeb 006b42ab 0000310e 00000000
+   ERROR 14111883.1 ns slip: expected record channel 1 type a sequence 0 time 443854 never arrived
+
+At six channels the workload run gave a slip record on the zero-IF channel at
+each of the 7 tested entries, and the slip run gave records on channel 1 at
+dumps 34 and 37, slip records of the step whose x differed from the model,
+and none of the 45 records from dump 43 on. At nine channels the same runs
+failed at the same places, on channel 2 in the workload. The seed_idle run
+passed, because the first release already treats a STATS_INTERVAL of 1 as 2.
+
+With the repaired RTL the bench check of the sign-off command
+(``signoff run CONFIG --only design,bench -j 3``) passed all eleven runs at six
+channels. At nine channels the reset_core run failed the first time_mark check
+of section 2.5 after the core hold is cleared, which the rules of section 2.1
+do not touch:
+
+.. code-block:: text
+
+   ERROR 5604543.1 ns reset_core: time_mark still 0 84.4 ns after TB 0 reached the pins, the limit is 76.2 ns
+
+The figures that changed are given below. The simulated times are those of the
+bench and do not depend on the machine.
+
+=====================  ==================  ==================  ==================================
+Run                    Simulated, before   Simulated, after    Notes at six and nine channels
+=====================  ==================  ==================  ==================================
+workload               10.96 ms            10.96, 10.99 ms     loop_latency_cycles 807 and 804,
+                                                               24 and 36 records matched
+slip                   12.02 ms            13.65, 13.67 ms     69 and 97 records matched
+=====================  ==================  ==================  ==================================
+
+The slip run is 1.6 ms longer, because it now ends after dump 50, where the
+lowered STATS_INTERVAL closes its interval. The sign-off reported 58 s for
+the eleven runs at six channels and 81 s at nine, on three cores of a 15-core
+machine shared with other work.
 
 ===========================
 4. Faults without a check

@@ -11,6 +11,7 @@ TYPE_PHASE = 0x8
 TYPE_STATS = 0x9
 TYPE_SLIP = 0xA
 
+REG_STATS_INTERVAL = 0x004
 REG_SLIP_THRESHOLD = 0x006
 REG_SLIP_SPACING = 0x00F
 
@@ -26,10 +27,6 @@ def wrap_unsigned(x, bits):
 
 def term(x, gain):
     return wrap_signed((wrap_signed(x, 48) << gain) >> 8, 32)
-
-
-def ratio_77_60(x):
-    return (x * 84104) >> 16
 
 
 def divide_toward_zero(num, den):
@@ -164,6 +161,24 @@ class SlipTest:
         num = (d.l2q if d.l2i >= 0 else -d.l2q) * 10430
         return 0 if den == 0 else divide_toward_zero(num, den)
 
+    # 77/60 of the L2 phase step, with the remainder carried to the next dump
+    def l2_ratio(self, d2):
+        t = 77 * d2 + self.q
+        whole = t // 60
+        self.q = t - 60 * whole
+        return whole
+
+    @staticmethod
+    def error_ratio(e2p):
+        return (77 * e2p) // 60
+
+    @staticmethod
+    def prediction(s0, s1):
+        return wrap_signed((33 * s1 - 341 * s0) // 5456, 32)
+
+    def entry_due(self):
+        return self.nsum >= self.spacing
+
     def __call__(self, d):
         # Host writes of SLIP_SPACING and SLIP_THRESHOLD, each for the dumps
         # from its TB on
@@ -177,6 +192,7 @@ class SlipTest:
             self.prev1 = d.ph1
             self.prev2 = d.ph2
             self.gf = 0
+            self.q = 0
             self.gsum = 0
             self.nsum = 0
             self.s0 = 0
@@ -192,18 +208,17 @@ class SlipTest:
         self.prev1 = d.ph1
         self.prev2 = d.ph2
 
-        self.gf = wrap_signed(self.gf + d1 - ratio_77_60(d2), 32)
-        self.gsum = wrap_signed(self.gsum + self.gf - ratio_77_60(self.l2_error(d)), 32)
+        self.gf = wrap_signed(self.gf + d1 - self.l2_ratio(d2), 32)
+        self.gsum = wrap_signed(self.gsum + self.gf - self.error_ratio(self.l2_error(d)), 32)
         self.nsum += 1
-        if self.nsum != self.spacing:
+        if not self.entry_due():
             return
 
         x = wrap_signed(self.gsum - self.level, 32)
         self.gsum = 0
         self.nsum = 0
         x_old = self.history[self.wp] if self.count == 32 else 0
-        prediction = ((self.s1 * 396) >> 16) - (self.s0 >> 4)
-        residual = wrap_signed(x - prediction, 32)
+        residual = wrap_signed(x - self.prediction(self.s0, self.s1), 32)
         self.residuals.append((d.time, residual, self.count == 32))
         if self.count == 32 and abs(residual) > self.threshold:
             self.flag = True
@@ -285,15 +300,24 @@ class Band:
 
 
 class FilterEngine:
-    def __init__(self, gains, stats_interval, control):
+    def __init__(self, gains, stats_interval, control, writes=()):
         self.gains = gains
         self.interval = max(2, stats_interval)
+        self.writes = [w for w in writes if w[1] == REG_STATS_INTERVAL]
         self.control = control
         self.fresh = True
         self.n = 0
         self.records = []
 
+    def interval_done(self):
+        return self.n >= self.interval
+
     def __call__(self, h):
+        # Host writes of STATS_INTERVAL, each for the 100 Hz samples from its TB on
+        for time, _, value in self.writes:
+            if h.time >= time:
+                self.interval = max(2, value)
+
         if self.fresh:
             self.bands = (Band(h.ph1, h.amp1), Band(h.ph2, h.amp2))
             self.n = 0
@@ -306,7 +330,7 @@ class FilterEngine:
         if self.control & 1:
             self.records.append(Record(h.channel, TYPE_PHASE, h.gen, h.time,
                                        (0, resid1, resid2, (u1 << 18) | (u2 << 4))))
-        if self.n == self.interval:
+        if self.interval_done():
             s4_1, sigma1 = self.bands[0].statistics(self.n)
             s4_2, sigma2 = self.bands[1].statistics(self.n)
             if self.control & 2:

@@ -72,8 +72,10 @@ class Segment:
     def __init__(self, lane, start, end, state):
         k = np.arange(end - start + 1, dtype=np.int64)
         self.start = start
-        self.carrier1 = state.phase1 + state.rate1 * k
-        self.carrier2 = state.phase2 + state.rate2 * k
+
+        # Carrier rates are signed, so a negative rate counts cycles down
+        self.carrier1 = state.phase1 + wrap_signed(state.rate1, 32) * k
+        self.carrier2 = state.phase2 + wrap_signed(state.rate2, 32) * k
         self.code = state.code_frac + state.rate_code * k
         self.chips = state.chips + (self.code >> 32)
         self.state = state

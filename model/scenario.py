@@ -11,6 +11,8 @@ import stimulus
 
 MASK32 = 0xFFFFFFFF
 MAGIC = 0x53434E31
+HEADER = 32
+MAX_WRITES = 6
 
 # ----------------------------------------------------------------------------
 # Signal plan
@@ -49,6 +51,7 @@ class Satellite:
     seed_code: int
     seed_chip: int
     seed_pcode: int
+    stepped: bool = True
 
 
 @dataclass
@@ -68,9 +71,14 @@ class Scenario:
     register_writes: tuple = ()
 
 
-def make_satellite(channel, prn, doppler, a1c, a1p, a2p, delay, earliest_start):
-    r1 = rate_word(L1_IF + doppler)
-    r2 = rate_word(L2_IF + doppler * 60 / 77)
+def make_satellite(channel, prn, doppler, a1c, a1p, a2p, delay, earliest_start,
+                   zero_if=False, l2_doppler=None, stepped=True):
+    # The L2 Doppler is 60/77 of L1's unless given. At zero IF the carrier
+    # rates are the Doppler alone and can be negative.
+    if l2_doppler is None:
+        l2_doppler = doppler * 60 / 77
+    r1 = rate_word((0 if zero_if else L1_IF) + doppler)
+    r2 = rate_word((0 if zero_if else L2_IF) + l2_doppler)
     rc = rate_word(CODE_SPEEDUP * (P_CHIP_RATE + doppler / 154))
 
     # The lane restarts its code NCO fraction at zero, so start where the
@@ -88,7 +96,7 @@ def make_satellite(channel, prn, doppler, a1c, a1p, a2p, delay, earliest_start):
                      r1=r1, r2=r2, rc=rc, delay=delay,
                      th1=(-start * r1) & MASK32, th2=(-start * r2) & MASK32,
                      start=start, seed_code=seed_code, seed_chip=seed_chip,
-                     seed_pcode=seed_pcode)
+                     seed_pcode=seed_pcode, stepped=stepped)
 
 
 # ----------------------------------------------------------------------------
@@ -117,7 +125,8 @@ def run(scenario, samples=None, gen=0, slip_test=engines.SlipTest):
         loop = engines.LoopEngine(loop_gains, seed_rates)
         slip = slip_test(scenario.slip_spacing, scenario.slip_threshold,
                          enabled=bool(scenario.control & 4), writes=scenario.register_writes)
-        filt = engines.FilterEngine(filter_gains, scenario.stats_interval, scenario.control)
+        filt = engines.FilterEngine(filter_gains, scenario.stats_interval, scenario.control,
+                                    writes=scenario.register_writes)
 
         def engine(dump, loop=loop, slip=slip):
             slip(dump)
@@ -155,7 +164,7 @@ def collect_records(scenario, results):
 # ----------------------------------------------------------------------------
 
 def scenario_words(scenario):
-    words = [0] * (20 + 20 * len(scenario.satellites))
+    words = [0] * (HEADER + 20 * len(scenario.satellites))
     words[0] = MAGIC
     words[1] = scenario.seed
     words[2] = len(scenario.satellites)
@@ -168,19 +177,19 @@ def scenario_words(scenario):
     words[9] = scenario.slip_threshold
     words[10] = scenario.control
     words[11] = scenario.run_length
-    # Up to two register writes during the run as (TB, address, value),
+    # Up to six register writes during the run as (TB, address, value),
     # the list ending with a TB of all ones
     writes = list(scenario.register_writes)
-    assert len(writes) <= 2
+    assert len(writes) <= MAX_WRITES
     for k, write in enumerate(writes):
         words[12 + 3 * k:15 + 3 * k] = write
     words[12 + 3 * len(writes)] = MASK32
     for k, sat in enumerate(scenario.satellites):
-        base = 20 + 20 * k
-        words[base:base + 18] = [
+        base = HEADER + 20 * k
+        words[base:base + 19] = [
             sat.channel, sat.prn, sat.a1c, sat.a1p, sat.a2p, sat.r1, sat.r2, sat.rc,
             sat.delay & MASK32, sat.th1, sat.th2, sat.start, sat.r1, sat.r2, sat.rc,
-            sat.seed_code, sat.seed_chip, sat.seed_pcode,
+            sat.seed_code, sat.seed_chip, sat.seed_pcode, 0 if sat.stepped else 1,
         ]
     return [w & MASK32 for w in words]
 

@@ -151,7 +151,7 @@ def generate(scenario, length=None):
         lag2 = 4 + sat.delay
         pw_l2[lag2:] = pw[:length - lag2]
 
-        phase1 = (sat.th1 + n * sat.r1 + offset1 + slip) & MASK32
+        phase1 = (sat.th1 + n * sat.r1 + offset1 + (slip if sat.stepped else 0)) & MASK32
         phase2 = (sat.th2 + n * sat.r2 + offset2) & MASK32
         c1 = COS64[phase1 >> 26]
         s1 = SIN64[phase1 >> 26]

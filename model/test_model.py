@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 
 import os
+import random
 import sys
 from dataclasses import replace
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -72,7 +74,8 @@ def reference_samples(scenario, length):
         words.append(word)
 
         for sat, s in zip(scenario.satellites, sats):
-            step = sat.r1 + (stimulus.SLIP_STEP if n == scenario.slip_sample else 0)
+            slipped = n == scenario.slip_sample and sat.stepped
+            step = sat.r1 + (stimulus.SLIP_STEP if slipped else 0)
             s["th1"] = (s["th1"] + step) & MASK32
             s["th2"] = (s["th2"] + sat.r2) & MASK32
             s["frac"] += sat.rc
@@ -156,10 +159,10 @@ def reference_lane(samples, sat, length, loop):
             acc["l2q"] += s1 * h2q
             s1_valid = h2_valid = False
 
-        ph1 += rate1
+        ph1 += lane.wrap_signed(rate1, 32)
         cyc1 = (cyc1 + (ph1 >> 32)) & 0xFFFF
         ph1 &= MASK32
-        ph2 += rate2
+        ph2 += lane.wrap_signed(rate2, 32)
         cyc2 = (cyc2 + (ph2 >> 32)) & 0xFFFF
         ph2 &= MASK32
         frac += rate_code
@@ -254,7 +257,8 @@ def check_slips(scenario):
         after = [t for t in times if step is not None and t > step]
         clean = [abs(r) for t, r, full in result.slip.residuals
                  if full and (step is None or t <= step)]
-        good = not before and len(after) == (0 if step is None else 1)
+        stepped = step is not None and result.satellite.stepped
+        good = not before and len(after) == (1 if stepped else 0)
         ok &= good
         print(f"slips {scenario.name} seed {scenario.seed} channel {result.satellite.channel}: "
               f"records at {times}, largest clean residual "
@@ -281,7 +285,7 @@ def check_slip_form(scenario, extended):
         flagged = [r.time for r in contract.slip.records]
         late = [r.time for r in nco.slip.records]
         within = [t for t in late if t <= scenario.run_length]
-        good = len(flagged) == 1 and not within
+        good = len(flagged) == (1 if contract.satellite.stepped else 0) and not within
         ok &= good
         print(f"slip form channel {contract.satellite.channel}: contract form flags {flagged}, "
               f"NCO phases alone flag {within} within the run ({late} by sample {extended}), "
@@ -290,14 +294,16 @@ def check_slip_form(scenario, extended):
 
 
 def spaced_slip():
-    """Slip case with two dumps per history entry, the spacing that the slip
-    test's form was chosen for."""
-    return replace(gen_cases.slip(), slip_spacing=2, register_writes=(), slip_threshold=12000,
-                   slip_sample=691590, run_length=733500)
+    """Stepped satellites of the slip case with two dumps per history entry,
+    the spacing that the slip test's form was chosen for."""
+    return replace(gen_cases.phase_step("slip", gen_cases.SLIP_PLAN), slip_spacing=2,
+                   register_writes=(), slip_threshold=12000, slip_sample=691590,
+                   run_length=733500)
 
 
 def step_only_slip():
-    """Slip case up to its register writes, with one slip record per channel."""
+    """Slip case up to its register writes, with one slip record per stepped
+    channel and none on the unstepped one."""
     return replace(gen_cases.slip(), register_writes=(), run_length=418000)
 
 
@@ -372,6 +378,243 @@ def check_two_slips(scenario, second, length):
     return ok
 
 
+# ----------------------------------------------------------------------------
+# Slip test and filter engine rules at formula level
+# ----------------------------------------------------------------------------
+
+class EarlierSlipTest(engines.SlipTest):
+    """Constants of the first release: 84104 / 2^16 for 77/60 of d2 and e2p,
+    and a prediction scaled by 396 / 2^16."""
+
+    def l2_ratio(self, d2):
+        return (d2 * 84104) >> 16
+
+    @staticmethod
+    def error_ratio(e2p):
+        return (e2p * 84104) >> 16
+
+    @staticmethod
+    def prediction(s0, s1):
+        return ((s1 * 396) >> 16) - (s0 >> 4)
+
+
+class EqualSpacingSlipTest(engines.SlipTest):
+    """Entry made only when nsum equals SLIP_SPACING."""
+
+    def entry_due(self):
+        return self.nsum == self.spacing
+
+
+class EqualIntervalFilter(engines.FilterEngine):
+    """Interval closed only when n equals max(2, STATS_INTERVAL)."""
+
+    def interval_done(self):
+        return self.n == self.interval
+
+
+class PhaseDump:
+    """The dump fields that the slip test reads, with no L2 discriminator error."""
+    channel = 0
+    gen = 0
+    l2i = 1
+    l2q = 0
+
+    def __init__(self, time, ph1, ph2):
+        self.time = time
+        self.ph1 = ph1 & MASK32
+        self.ph2 = ph2 & MASK32
+
+
+def geometric_slip(slip_test, minutes):
+    """Dump of the first slip record of one satellite in purely geometric
+    motion at zero IF, with one dump a millisecond, or None."""
+    rate1 = sc.rate_word(4500.0)
+    rate2 = sc.rate_word(4500.0 * 60 / 77)
+    step1 = 38192 * rate1
+    step2 = 38192 * rate2
+    mask48 = (1 << 48) - 1
+    test = slip_test(10, 0x00010000)
+    dump = PhaseDump(0, 0, 0)
+    phase1 = phase2 = 0
+    for n in range(minutes * 60000 + 1):
+        dump.time = n
+        dump.ph1 = phase1 >> 16
+        dump.ph2 = phase2 >> 16
+        test(dump)
+        if test.records:
+            return n, test
+        phase1 = (phase1 + step1) & mask48
+        phase2 = (phase2 + step2) & mask48
+    return None, test
+
+
+def check_geometric(minutes=30):
+    """No slip in 30 minutes of geometric motion, and a slip at about 15.3
+    minutes with the earlier constants."""
+    clean, test = geometric_slip(engines.SlipTest, minutes)
+    largest = max(abs(r) for _, r, full in test.residuals if full)
+    earlier, _ = geometric_slip(EarlierSlipTest, minutes)
+    good = clean is None and earlier is not None and 15.0 < earlier / 60000 < 15.6
+    print(f"geometric motion {minutes} min: {'no slip' if clean is None else f'slip at dump {clean}'}, "
+          f"largest residual {largest}; earlier constants first slip at "
+          f"{'none' if earlier is None else f'{earlier / 60000:.2f} min'}, {'PASS' if good else 'FAIL'}")
+    return good
+
+
+def exact_floor(num, den):
+    return int(Fraction(num, den).__floor__())
+
+
+def check_ratios():
+    """The 77/60 ratios and the prediction against exact rational arithmetic."""
+    rng = random.Random(5)
+    ok = True
+
+    # d2 with the carried remainder: the sum of R2 is floor(77 sum(d2) / 60)
+    test = engines.SlipTest(1, 0)
+    failures = 0
+    for run in range(40):
+        test.q = 0
+        total = 0
+        whole = 0
+        for _ in range(500):
+            d2 = rng.choice((rng.randrange(-2 ** 31, 2 ** 31), rng.randrange(-200, 200),
+                             -2 ** 31, 2 ** 31 - 1))
+            total += d2
+            whole += test.l2_ratio(d2)
+            failures += whole != exact_floor(77 * total, 60) or not 0 <= test.q <= 59
+    good = failures == 0
+    ok &= good
+    print(f"R2 of d2 with carried remainder, 20,000 steps: {failures} differences, {'PASS' if good else 'FAIL'}")
+
+    # e2p over its whole range
+    failures = sum(engines.SlipTest.error_ratio(e) != exact_floor(77 * e, 60) for e in range(-10430, 10431))
+    good = failures == 0
+    ok &= good
+    print(f"77/60 of e2p, all 20,861 values: {failures} differences, {'PASS' if good else 'FAIL'}")
+
+    # Prediction over the S0 and S1 ranges
+    failures = 0
+    for _ in range(100000):
+        s0 = rng.randrange(-2 ** 39, 2 ** 39)
+        s1 = rng.randrange(-2 ** 47, 2 ** 47)
+        failures += (engines.SlipTest.prediction(s0, s1)
+                     != engines.wrap_signed(exact_floor(33 * s1 - 341 * s0, 5456), 32))
+    good = failures == 0
+    ok &= good
+    print(f"prediction, 100,000 random S0 and S1: {failures} differences, {'PASS' if good else 'FAIL'}")
+
+    # Constant and straight-line entries at any level through the slip test
+    # itself, with gf following ph1 alone. The earlier constants must miss.
+    for slip_test, must_fit in ((engines.SlipTest, True), (EarlierSlipTest, False)):
+        worst = 0
+        for _ in range(300):
+            slope = rng.choice((0, rng.randrange(-20000, 20000), rng.randrange(-2 ** 24, 2 ** 24)))
+            level = rng.randrange(-2 ** 30, 2 ** 30)
+            test = slip_test(1, 0xFFFFFFFF)
+            test(PhaseDump(0, 0, 0))
+            for k in range(1, 41):
+                test(PhaseDump(k, level + slope * k, 0))
+            worst = max(worst, max(abs(r) for _, r, full in test.residuals if full))
+        good = (worst == 0) == must_fit
+        ok &= good
+        print(f"lines through the fit, {slip_test.__name__}: largest residual {worst}, "
+              f"{'PASS' if good else 'FAIL'}")
+    return ok
+
+
+def check_reaches_or_passes():
+    """SLIP_SPACING and STATS_INTERVAL lowered below the count close the
+    entry or interval at the next dump or sample. The equality rules must not."""
+    ok = True
+    writes = ((25, engines.REG_SLIP_SPACING, 1),)
+    for slip_test, must_close in ((engines.SlipTest, True), (EqualSpacingSlipTest, False)):
+        test = slip_test(3, 0, writes=writes)
+        for k in range(4):
+            test(PhaseDump(10 * k, 1000 * k, 0))
+        times = [t for t, _, _ in test.residuals]
+        good = (times == [30]) == must_close
+        ok &= good
+        print(f"SLIP_SPACING 3 lowered to 1 at nsum 2, {slip_test.__name__}: entries at {times}, "
+              f"{'PASS' if good else 'FAIL'}")
+
+    gains = engines.FilterGains.from_word(sc.DEFAULT_FILTER_GAINS)
+    writes = ((35, engines.REG_STATS_INTERVAL, 2),)
+    for filter_engine, must_close in ((engines.FilterEngine, True), (EqualIntervalFilter, False)):
+        engine = filter_engine(gains, 4, 0x2, writes=writes)
+        for k in range(9):
+            engine(engines.HundredHz(0, 0, 10 * k, 5000 * k, 4000 * k, 9000, 7000))
+        counts = [(r.time, r.words[0]) for r in engine.records]
+        good = (counts == [(40, 4), (60, 2), (80, 2)]) == must_close
+        ok &= good
+        print(f"STATS_INTERVAL 4 lowered to 2 at n = 3, {filter_engine.__name__}: "
+              f"statistics (time, N) {counts}, {'PASS' if good else 'FAIL'}")
+    return ok
+
+
+def check_level_fit():
+    """The slip case's unstepped channel, whose entries climb by about 200,000
+    a dump, raises no record before the step, and the earlier constants do."""
+    case = step_only_slip()
+    samples = stimulus.generate(case)
+    ok = True
+    for result, earlier in zip(sc.run(case, samples), sc.run(case, samples, slip_test=EarlierSlipTest)):
+        if result.satellite.stepped:
+            continue
+        entries = [t for t, _, full in result.slip.residuals if full]
+        times = [r.time for r in result.slip.records]
+        missed = [r.time for r in earlier.slip.records]
+        good = len(entries) > 0 and not times and len(missed) > 0
+        ok &= good
+        print(f"level fit channel {result.satellite.channel}: {len(entries)} tested entries, records at "
+              f"{times}, earlier constants flag {missed}, {'PASS' if good else 'FAIL'}")
+    return ok
+
+
+def unsigned_count(result):
+    """Slip test and filter engine fed with the phases of a lane that counts
+    carrier cycles by the carry alone. With negative rates on both bands
+    every sample then adds one cycle to both counts."""
+    sat = result.satellite
+    slip = engines.SlipTest(1, 0x00010000)
+    for d in result.dumps:
+        shift = (d.time - sat.start) << 16
+        slip(replace(d, ph1=(d.ph1 + shift) & MASK32, ph2=(d.ph2 + shift) & MASK32))
+    return slip
+
+
+def check_zero_if(scenario):
+    """The zero-IF channel with negative rates raises no slip record, and its
+    sigma-phi is like that of the same satellite at the positive Doppler.
+    Phases counted as in the first release must raise records."""
+    twin = replace(scenario, satellites=list(scenario.satellites))
+    results = sc.run(scenario)
+    ok = True
+    for k, result in enumerate(results):
+        sat = result.satellite
+        if not sat.r1 >> 31:
+            continue
+        doppler = round(engines.wrap_signed(sat.r1, 32) * sc.SAMPLE_RATE / 2 ** 32)
+        twin.satellites[k] = sc.make_satellite(sat.channel, sat.prn, -doppler, sat.a1c, sat.a1p,
+                                               sat.a2p, sat.delay, sat.start, zero_if=True)
+        mirror = sc.run(twin)[k]
+        sigma = [r.words[2] for r in result.filter.records if r.kind == engines.TYPE_STATS]
+        mirrored = [r.words[2] for r in mirror.filter.records if r.kind == engines.TYPE_STATS]
+        bands = [(w >> 16, w & 0xFFFF, m >> 16, m & 0xFFFF) for w, m in zip(sigma, mirrored)]
+        alike = bool(bands) and all(max(a, b) <= 3 * max(1, min(a, b))
+                                    for s1, s2, m1, m2 in bands for a, b in ((s1, m1), (s2, m2)))
+        entries = [t for t, _, full in result.slip.residuals if full]
+        earlier = unsigned_count(result)
+        flagged = [r.time for r in earlier.records]
+        good = alike and entries and not result.slip.records and len(flagged) == len(entries)
+        ok &= good
+        print(f"zero IF channel {sat.channel} at {doppler} Hz: sigma-phi L1, L2 {[b[:2] for b in bands]} "
+              f"against {[b[2:] for b in bands]} at {-doppler} Hz, "
+              f"{len(result.slip.records)} slip records in {len(entries)} tested entries, "
+              f"carry-only cycle count flags {len(flagged)}, {'PASS' if good else 'FAIL'}")
+    return ok
+
+
 def main():
     ok = True
     ok &= check_stimulus(gen_cases.workload(), 20000)
@@ -386,13 +629,18 @@ def main():
     far_l2.satellites = [sc.make_satellite(0, 12, 1250, 32, 22, 16, -4, 400)]
     ok &= check_lane(far_l2, 24000)
     workload = gen_cases.workload()
-    workload.satellites = workload.satellites[2:4]
+    workload.satellites = workload.satellites[1:3]
     ok &= check_lane(workload, 36000)
+    ok &= check_ratios()
+    ok &= check_reaches_or_passes()
+    ok &= check_geometric()
     ok &= check_tracking(gen_cases.workload())
     ok &= check_slips(gen_cases.workload())
+    ok &= check_zero_if(gen_cases.workload())
     ok &= check_tracking(gen_cases.workload_ch9())
     ok &= check_slips(gen_cases.workload_ch9())
     ok &= check_slips(step_only_slip())
+    ok &= check_level_fit()
     ok &= check_slip_form(step_only_slip(), 460000)
 
     # Entries of one dump carry about half the step of two-dump entries, so

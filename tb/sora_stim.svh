@@ -4,8 +4,9 @@
 
 package sora_stim_pkg;
 
-  localparam int MAX_SATS       = 12;
-  localparam int SCENARIO_WORDS = 20 + 20 * MAX_SATS;
+  localparam int MAX_SATS        = 12;
+  localparam int SCENARIO_HEADER = 32;
+  localparam int SCENARIO_WORDS  = SCENARIO_HEADER + 20 * MAX_SATS;
 
   localparam logic [31:0] SCENARIO_MAGIC = 32'h5343_4E31;
   localparam logic [31:0] NOISE_SEED     = 32'h1234_5678;
@@ -120,7 +121,7 @@ package sora_stim_pkg;
   logic [31:0] scenario [SCENARIO_WORDS];
 
   function automatic logic [31:0] sat_word(int k, int offset);
-    return scenario[20 + 20 * k + offset];
+    return scenario[SCENARIO_HEADER + 20 * k + offset];
   endfunction
 
   function automatic int sat_count();
@@ -152,6 +153,7 @@ package sora_stim_pkg;
   logic [31:0] base2 [MAX_SATS];
   code_state_t code [MAX_SATS];
   logic        wbit [MAX_SATS];
+  logic        stepped [MAX_SATS];
   logic [7:0]  hist_ca [MAX_SATS];
   logic [7:0]  hist_pw [MAX_SATS];
   int          epochs [MAX_SATS];
@@ -182,6 +184,7 @@ package sora_stim_pkg;
       base2[k]       = sat_word(k, 10);
       code[k]        = code_default(int'(sat_word(k, 1)));
       wbit[k]        = 1'b0;
+      stepped[k]     = (sat_word(k, 18) & 32'd1) == 32'd0;
       hist_ca[k]     = '0;
       hist_pw[k]     = '0;
       epochs[k]      = 0;
@@ -236,7 +239,7 @@ package sora_stim_pkg;
       hist_pw[k] = {hist_pw[k][6:0], code[k].pstate[23] ^ wbit[k]};
 
       phase1 = base1[k] + offset1;
-      if (slip_index != 32'hFFFF_FFFF && index > longint'(slip_index))
+      if (stepped[k] && slip_index != 32'hFFFF_FFFF && index > longint'(slip_index))
         phase1 = phase1 + 32'h4CCC_CCCD;
       phase2 = base2[k] + 32'(offset2);
 

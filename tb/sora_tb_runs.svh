@@ -6,7 +6,7 @@
   localparam real HOST_NS   = 40.0;
 
   localparam logic [31:0] LOOP_GAINS_RESET = 32'h000B_0A0A;
-  localparam int          LOOP_LATENCY     = 32;
+  localparam int          RATE_APPLY       = 256;
 
   localparam logic [31:0] STATE_PARKED   = 32'd0;
   localparam logic [31:0] STATE_ARMED    = 32'd1;
@@ -189,6 +189,26 @@
   // workload: every channel tracking, records against the model
   // ==========================================================================
 
+  // The latency ends where the channel processes sample 256 after its dump
+  // sample, so it spans the pops of two words written 256 sample periods
+  // apart. A word's write pointer is seen at a fixed count of core edges
+  // after the write, less than one cycle of spread, and the word is popped
+  // 0 to 2 cycles later at the next frame. The two pops therefore lie 256
+  // sample periods apart within 3 cycles either way, which gives 801 to 808
+  // cycles at 26.18 and 8.333 ns. A channel processes every sample in the
+  // same cycle of its frame, which adds nothing.
+  function automatic void check_loop_latency(logic [11:0] latency);
+    real span;
+    int  shortest;
+    int  longest;
+    span     = real'(RATE_APPLY) * SAMPLE_NS / (2.0 * core_half);
+    shortest = int'($floor(span)) - 3;
+    longest  = int'($ceil(span)) + 3;
+    if (int'(latency) < shortest || int'(latency) > longest)
+      fail($sformatf("LOOP_LATENCY_MAX is %0d, %0d sample periods of %0.2f ns give %0d to %0d core cycles",
+                     latency, RATE_APPLY, SAMPLE_NS, shortest, longest));
+  endfunction
+
   task automatic run_workload();
     logic [31:0] value;
     logic [31:0] slips;
@@ -215,9 +235,8 @@
 
     // Figures
     read_reg(REG_LOOP_LATENCY_MAX, value);
-    $display("FIGURE loop_latency_cycles %0d", value[7:0]);
-    if (value[7:0] != 8'(LOOP_LATENCY))
-      fail($sformatf("LOOP_LATENCY_MAX is %0d, the schedule gives %0d", value[7:0], LOOP_LATENCY));
+    $display("FIGURE loop_latency_cycles %0d", value[11:0]);
+    check_loop_latency(value[11:0]);
     read_reg(REG_SAMPLE_OVERRUNS, value);
     $display("FIGURE sample_overruns %0d", value[15:0]);
     if (value[15:0] != 16'd0)
@@ -225,13 +244,16 @@
     read_reg(REG_QUEUE_WAIT_MAX, value);
     note($sformatf("QUEUE_WAIT_MAX %0d", value[15:0]));
 
-    // Counters and flags
+    // Counters and flags. The case's zero-IF channel must raise no slip
+    // either, so the case may list none.
     check_reg(REG_RECORD_DROPS, 32'd0, 32'h0000_FFFF);
     check_reg(REG_LATE_RATES,   32'd0, 32'h0000_FFFF);
     slips = 32'd0;
     for (int r = 0; r < expect_total; r++)
       if (expect_kind(r) == 4'hA && expect_time(r) <= compare_limit)
         slips[expect_channel(r)] = 1'b1;
+    if (slips != 32'd0)
+      fail($sformatf("the workload case lists slip records on channels %h", slips));
     check_reg(REG_SLIP_FLAGS, slips, (32'd1 << channels) - 1);
     if (slip_alarm !== (slips != 0))
       fail($sformatf("slip_alarm is %b with SLIP_FLAGS %h", slip_alarm, slips));
@@ -256,7 +278,7 @@
     check_reg(REG_LOOP_GAINS,       LOOP_GAINS_RESET, 32'h00FF_FFFF);
     check_reg(REG_FILTER_GAINS,     32'h0000_0686, 32'h0000_0FFF);
     check_reg(REG_SAMPLE_OVERRUNS,  32'd0,         32'h0000_FFFF);
-    check_reg(REG_LOOP_LATENCY_MAX, 32'd0,         32'h0000_00FF);
+    check_reg(REG_LOOP_LATENCY_MAX, 32'd0,         32'h0000_0FFF);
     check_reg(REG_QUEUE_WAIT_MAX,   32'd0,         32'h0000_FFFF);
     check_reg(REG_RECORD_DROPS,     32'd0,         32'h0000_FFFF);
     check_reg(REG_LATE_RATES,       32'd0,         32'h0000_FFFF);
@@ -448,7 +470,7 @@
     // Counters after the window
     check_timebase("after the idle window");
     check_reg(REG_SAMPLE_OVERRUNS,  32'd0, 32'h0000_FFFF);
-    check_reg(REG_LOOP_LATENCY_MAX, 32'd0, 32'h0000_00FF);
+    check_reg(REG_LOOP_LATENCY_MAX, 32'd0, 32'h0000_0FFF);
     check_reg(REG_QUEUE_WAIT_MAX,   32'd0, 32'h0000_FFFF);
     check_reg(REG_RECORD_DROPS,     32'd0, 32'h0000_FFFF);
     check_reg(REG_LATE_RATES,       32'd0, 32'h0000_FFFF);
@@ -641,7 +663,7 @@
     check_reg(REG_LOOP_GAINS, LOOP_GAINS_RESET, 32'h00FF_FFFF);
     check_reg(REG_SLIP_FLAGS, 32'd0, (32'd1 << channels) - 1);
     check_reg(REG_RECORD_DROPS, 32'd0, 32'h0000_FFFF);
-    check_reg(REG_LOOP_LATENCY_MAX, 32'd0, 32'h0000_00FF);
+    check_reg(REG_LOOP_LATENCY_MAX, 32'd0, 32'h0000_0FFF);
     for (int c = 0; c < channels; c++)
       check_status(c, STATE_PARKED, 32'd0);
     check_timebase("after the reset");
@@ -1321,7 +1343,7 @@
   task automatic scenario_writes(longint bound);
     int word;
     word = 12 + 3 * scenario_write;
-    while (word + 2 < 20 && scenario[word] != 32'hFFFF_FFFF && longint'(scenario[word]) < bound) begin
+    while (word + 2 < SCENARIO_HEADER && scenario[word] != 32'hFFFF_FFFF && longint'(scenario[word]) < bound) begin
       wait_samples_until(tb_base + longint'(scenario[word]));
       write_reg(12'(scenario[word + 1]), scenario[word + 2]);
       scenario_write++;
@@ -1349,6 +1371,13 @@
     for (int lane_number = 0; lane_number < (channels + 2) / 3; lane_number++)
       if (slips[3 * lane_number +: 3] == 3'd0)
         fail($sformatf("the slip scenario lists no slip record in lane %0d", lane_number));
+
+    // STATS_INTERVAL falls from 4 to 2 after the third sample of the
+    // interval, so each channel's first statistics record must count four
+    for (int r = 0; r < expect_total; r++)
+      if (expect_kind(r) == 4'h9 && expect_sequence(r) == 0 && expect_word(r, 1) % 32'h0010_0000 != 32'd4)
+        fail($sformatf("the slip scenario's first statistics record of channel %0d has N = %0d",
+                       expect_channel(r), expect_word(r, 1) % 32'h0010_0000));
     alarm_with_slips = 1'b1;
     alarm_forbidden  = 1'b1;
     smp_running = 1'b1;
