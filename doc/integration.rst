@@ -146,7 +146,10 @@ chip is started as follows.
 1. The chip has no power-on reset of its own, so ``rst_n`` is held low while
    the supplies come up.
 2. The three clocks are started, and ``rst_n`` is held low for at least three
-   periods of the slowest running clock (120 ns with ``host_clk`` at 25 MHz).
+   periods of the slowest clock (120 ns with ``host_clk`` at 25 MHz).
+   ``core_clk`` must be running when ``rst_n`` is released, because the core
+   sides of the sample FIFO and the record buffer must leave reset before
+   their other sides (Sora-Pissodes interface specification, section 9).
 3. ``rst_n`` is released. Each domain leaves reset through its own two-flop
    synchroniser, two edges of its clock later.
 4. The first sample taken is the one at the third ``smp_clk`` edge after the
@@ -385,6 +388,14 @@ of run r22.
 
 The known limitations of the signed-off chip are listed below, each with the
 run that measured it.
+
+* A dump reaches new NCO rates on both bands about 804 core cycles after its
+  capture, against the 40 cycles of the requirements (LOOP_LATENCY_MAX reads
+  807 at six channels and 804 at nine in the bench's workload, run r34). The
+  loop engine has written all three rates 32 cycles after the capture, but the
+  lane applies them at a fixed point 256 samples after the dump sample
+  (Sora-Pissodes interface specification, section 6.3), so that every dump's
+  rates take effect at the same distance whatever the queue ahead of it.
 
 * The ``core_clk`` skew target is met with 110 ps to spare (0.490 ns against
   0.6 ns, runs r21 and r22), with ``sg13g2_buf_16`` inside the tree and a

@@ -18,7 +18,9 @@ planned 9) sets the number of channels. Channel ``c`` is served by lane
 All arithmetic in this document is two's complement with a fixed width and
 wraps, unless it is called saturating or clamped. ``>>>`` is an arithmetic
 right shift (a floor), ``<<<`` a left shift, abs(x) an absolute value, and a
-width in brackets such as [32] is the width in bits of the result.
+width in brackets such as [32] is the width in bits of the result. Products,
+left shifts and the sums and differences inside one formula are formed at full
+width, and only the result takes the width in brackets.
 
 ===========
 1. Ports
@@ -83,8 +85,9 @@ so the 12 ns clock-to-out is an output delay of 28 ns. ``slip_alarm`` and
 ``time_mark`` are levels that the board reads through its own synchroniser, and
 they are allowed two core periods to settle into the load. ``pps_in`` and
 ``rst_n`` are asynchronous. ``pps_in`` must stay high and low for at least
-three core periods each, and ``rst_n`` must be held low for at least three
-periods of the slowest running clock.
+three core periods each. ``rst_n`` must be held low for at least three periods
+of the slowest clock, and ``core_clk`` must be running when ``rst_n`` is
+released (section 9).
 
 1.3 Modes
 =========
@@ -121,6 +124,12 @@ words of 8 bits in flops). A word that finds the FIFO full is an overrun. It is
 dropped and counted in SAMPLE_OVERRUNS. With ``core_clk`` and ``smp_clk``
 within their tolerances the FIFO never overruns.
 
+The samples are complex, so each carrier NCO rate is the signed residual
+carrier frequency of its band at the samples, the intermediate frequency plus
+the Doppler, which is the Doppler alone at zero IF. The slip test needs the L1
+and L2 intermediate frequencies in the ratio 77/60, as zero IF gives, because
+any other pair ramps the geometry-free phase.
+
 2.2 Frames and the timebase
 ===========================
 
@@ -141,12 +150,17 @@ counter always counts.
 ==========================
 
 The write side of the sample FIFO restarts whenever its reset is released. Its
-reset is ``rst_n``, the core hold and the sample hold combined, so it is
-asserted while any of them is asserted. The word at the sample pins at the third
-rising ``smp_clk`` edge after that reset is released is the first word after
-the release, and the word at edge 3 + n is the n-th after it, with no gaps. The
-first two edges clock the reset synchroniser, and the third enables writing
-while the capture register takes the pins. That first word is written into the
+reset is ``rst_n``, the core hold and the sample hold as seen on ``core_clk``
+combined, so it is asserted while any of them is asserted. The sample hold
+asserts it through a two-flop synchroniser on ``core_clk`` (section 9), two to
+three ``core_clk`` edges after the ``host_clk`` edge that sets the hold, and
+releases it on the ``host_clk`` edge that clears the hold. The capture
+register is reset with it. The word at the
+sample pins at the third rising ``smp_clk`` edge after that reset is released
+is the first word after the release, and the word at edge 3 + n is the n-th
+after it, with no gaps. The first two edges clock the reset synchroniser, and
+the third enables writing while the capture register takes the pins. That
+first word is written into the
 FIFO at edge 4. After a core reset or ``rst_n`` it has TB 0. After a sample
 reset alone it takes the next TB after the last word popped before the reset.
 The core and sample holds change on the ``host_clk`` edge after the last nibble
@@ -180,7 +194,9 @@ nibble first. A receive nibble is taken at every edge with ``host_rx_valid``
 at 1, and gaps with ``host_rx_valid`` at 0 are allowed anywhere, also inside a
 packet. A transmit nibble is transferred at every edge with ``host_tx_valid``
 and ``host_tx_ready`` both at 1. ``host_tx_valid`` and ``host_tx_data`` come
-straight from flops and hold their values while ``host_tx_ready`` is 0.
+straight from flops. ``host_tx_valid`` may rise at any edge, whatever the level
+of ``host_tx_ready``, and once it is 1, ``host_tx_valid`` and ``host_tx_data``
+hold until the edge that transfers the nibble.
 
 3.2 Requests
 ============
@@ -216,8 +232,9 @@ Type  Meaning       Data
 
 An error (0x5) is given for a bad command, an unknown address, a write to a
 read-only register, a seed write to a channel that is not parked, an unknown
-channel command, and an arm whose start sample has passed or is too near
-(section 5.3). A refusal (0x4) is given for a read or write of any address
+channel command, an arm of a channel that is not parked, and an arm whose start
+sample has passed or is too near (section 5.3). An arm of a channel that is not
+parked changes nothing. A refusal (0x4) is given for a read or write of any address
 outside 0xF00 to 0xF0F while the core domain is in reset, that is while the
 core hold is set or while the core reset has not yet been released in
 ``core_clk`` as seen through a level synchroniser into ``host_clk``. The
@@ -326,8 +343,8 @@ pointers are 10 bits wide (with a wrap bit) and cross as Gray codes.
 
 The writer stores a record only if 512 - (wp - rp) >= 5, where rp is the read
 pointer as seen on the core side. Otherwise the record is dropped and
-RECORD_DROPS counts it. Records are also dropped and counted while the host
-side of the buffer is in reset. The five words are written one per cycle, and
+RECORD_DROPS counts it. Records are also dropped and counted while the core
+side of the buffer is in reset (section 9). The five words are written one per cycle, and
 the published write pointer then steps by one word per core cycle up to the
 end of the record, so that exactly one Gray bit changes per core edge. The
 reader advances its read pointer, and publishes its Gray copy to the core side,
@@ -360,7 +377,7 @@ Address        Name              Access  Reset         Fields
 0x008          LOOP_GAINS        RW      0x000B_0A0A   [3:0] KP1, [7:4] KI1, [11:8] KPD, [15:12] KID, [19:16] KP2, [23:20] KI2
 0x009          FILTER_GAINS      RW      0x0000_0686   [3:0] KF, [7:4] KR, [11:8] KA
 0x00A          SAMPLE_OVERRUNS   RO      0             [15:0] saturating
-0x00B          LOOP_LATENCY_MAX  RO      0             [7:0] largest uncontended dump latency, core cycles
+0x00B          LOOP_LATENCY_MAX  RO      0             [11:0] largest uncontended dump latency, core cycles, saturating
 0x00C          QUEUE_WAIT_MAX    RO      0             [15:0] largest wait in the dump queue, core cycles, saturating
 0x00D          RECORD_DROPS      RO      0             [15:0] saturating
 0x00E          LATE_RATES        RO      0             [15:0] rate writes that missed their application sample, saturating
@@ -369,7 +386,9 @@ Address        Name              Access  Reset         Fields
 =============  ================  ======  ============  ===============================================================
 
 STATS_INTERVAL and MARK_PERIOD read back as written even where a small value
-acts as 2. ``slip_alarm`` is the OR of the SLIP_FLAGS bits. Reads of TIMEBASE,
+acts as 2. ``slip_alarm`` is the OR of the SLIP_FLAGS bits and follows them
+within two core cycles, so a bit that stands for a single cycle may not show on
+the pin. Reads of TIMEBASE,
 PPS_TIME and the status counters depend on cycle timing. Every other read is
 exact.
 
@@ -388,8 +407,8 @@ Offset  Name            Access  Reset  Fields
 2       SEED_CODE       RW*     0      [9:0] G1, [19:10] G2, [24:20] PRN - 1, [28:25] P chip in C/A chip (0..9), [29] C/A chip current, [30] C/A chip previous
 3       SEED_CHIP       RW*     0      [9:0] C/A chip index (0..1022), [14:10] P chip in W chip (0..19), [18:16] L2 code offset d (-4..+3)
 4       SEED_PCODE      RW*     0      [23:0] P generator state, 0 acts as all ones
-5       SEED_L1_RATE    RW*     0      L1 carrier NCO rate, 2^-32 cycles per sample
-6       SEED_L2_RATE    RW*     0      L2 carrier NCO rate, 2^-32 cycles per sample
+5       SEED_L1_RATE    RW*     0      L1 carrier NCO rate, signed, 2^-32 cycles per sample
+6       SEED_L2_RATE    RW*     0      L2 carrier NCO rate, signed, 2^-32 cycles per sample
 7       SEED_CODE_RATE  RW*     0      code NCO rate, 2^-32 P chips per sample
 8       SEED_START      RW*     0      TB of the sample at which the seed takes effect
 ======  ==============  ======  =====  ==================================================================
@@ -505,8 +524,10 @@ sample values i1, q1, i2, q2 (section 2.1) and performs these steps in order:
    w2q = P2 mq2, and otherwise w2i += P2 mi2 and w2q += P2 mq2.
    After both, if s1_valid and h2_valid are set, l2i += s1 h2i,
    l2q += s1 h2q, and both valid bits clear.
-6. NCO update. car1_phase += car1_rate, and car1_cyc += 1 on a carry out of
-   bit 31. L2 is updated the same way. code_frac += code_rate, and wstart and
+6. NCO update. The carrier rates are signed. car1_phase += car1_rate, and
+   car1_cyc changes by the carry out of bit 31 less car1_rate[31], so
+   {car1_cyc, car1_phase} advances by the sign-extended rate and a negative
+   rate counts the cycles down. L2 is updated the same way. code_frac += code_rate, and wstart and
    epoch clear. On a carry out of code_frac, one P chip is stepped:
    pstate = {pstate[22:0], pstate[23] ^ pstate[22] ^ pstate[21] ^ pstate[16]},
    wpos = (wpos + 1) mod 20, wstart = (wpos == 0) with the new wpos, and
@@ -552,14 +573,25 @@ filter engine (four entries) is not full.
 ===========
 
 The latency of a dump runs from the cycle in which the lane raises its dump
-event to the cycle in which the last of its three rate writes is held in the
-lane's staging register. A dump is uncontended when, in its capture cycle, no
-other dump is pending or queued, the engine is idle and no lower channel is
-captured in the same cycle. Its latency is exactly 32 core cycles, slip test
-included, because the engine's writes always win the lane write port. The
-engine keeps the largest latency of uncontended dumps in LOOP_LATENCY_MAX, and
-the largest wait from capture to pop of any dump in QUEUE_WAIT_MAX. Jobs can
-follow each other every 30 cycles.
+event (t = 0, the second stage of the dump sample) to the same stage of the
+channel's first sample with the new rates on both bands. That is the sample 256
+after the dump sample (section 6.3, step 7), whose first stage updates both
+carrier NCOs with the new rates, so the latency is three times the number of
+frames between the two samples, empty frames included. At 38.192 MHz of
+samples and 120 MHz it is about 804 core cycles. The engine's part, to the
+cycle in which the last of its three rate writes is held in the lane's staging
+register, is exactly 32 core cycles for an uncontended dump, slip test
+included, because the engine's writes always win the lane write port. A dump
+is uncontended when, in its capture cycle, no other dump is pending or queued,
+the engine is idle and no lower channel is captured in the same cycle.
+
+LOOP_LATENCY_MAX keeps the largest latency of uncontended dumps. One dump is
+measured at a time. An uncontended dump whose job writes its rates is measured,
+from its capture, if its job ends while no other dump is being measured, and
+the measurement ends with that channel's first sample with the new rates. A park of the channel
+ends it without a result, and it saturates at 4095, which a sample hold during
+the measurement can reach. QUEUE_WAIT_MAX keeps the largest wait from capture
+to pop of any dump. Jobs can follow each other every 30 cycles.
 
 7.3 Loop engine
 ===============
@@ -636,7 +668,7 @@ t     Control and memory                          Datapath
 29    rate write, field 8 (RATE_L1)               rate2 = L2 sum + SEED_L2_RATE
 30    rate write, field 9 (RATE_L2)               rate_c = code sum + SEED_CODE_RATE
 31    rate write, field 10 (RATE_CODE),
-      LOOP_LATENCY_MAX updated, job ends
+      latency measurement started, job ends
 32    lane staging register holds field 10        next pop possible
 ====  ==========================================  ============================================
 
@@ -653,9 +685,9 @@ SLIP_SPACING at t = 8, and SLIP_THRESHOLD and CONTROL[2] at t = 26.
 
 The slip test runs for every dump that the loop engine accepts, under the same
 generation rule and with its own fresh flag. Its state per channel is prev1,
-prev2, gf, gsum [32 each], nsum (0..15), S0 [40], S1 [48], count (0..32),
-wp (0..31) and the level L [32], and a history x[0..31] of 32-bit entries. R(x) = (x x 84104) >>> 16
-is the ratio 77/60. The L2 discriminator phase is
+prev2, gf, gsum [32 each], the remainder q (0..59), nsum (0..15), S0 [40],
+S1 [48], count (0..32), wp (0..31) and the level L [32], and a history
+x[0..31] of 32-bit entries. The L2 discriminator phase is
 
     e2p = ((l2i >= 0 ? l2q : -l2q) x 10430) / (abs(l2i) + abs(l2q))
 
@@ -666,22 +698,26 @@ to the true L2 phase error only for small errors. It reads 8% low at 5 degrees,
 minus 10430. A dump is handled as
 follows.
 
-If the slip fresh flag is set, prev1 = ph1, prev2 = ph2, and gf, gsum, nsum,
-S0, S1, count, wp and L are set to 0. The flag clears and no entry is made.
+If the slip fresh flag is set, prev1 = ph1, prev2 = ph2, and gf, gsum, q,
+nsum, S0, S1, count, wp and L are set to 0. The flag clears and no entry is made.
 Otherwise:
 
 1. d1 = ph1 - prev1 and d2 = ph2 - prev2 (signed, wrapping), then prev1 = ph1
    and prev2 = ph2.
-2. gf += d1 - R(d2), and gsum += gf - R(e2p), and nsum += 1. The L2 phase is
-   its NCO phase plus its discriminator error. Without the error term an L1
-   slip would cancel, because the aiding moves the L2 NCO by 60/77 of it.
-3. When nsum reaches SLIP_SPACING (0 acts as 1), x = gsum - L [32],
+2. With t = 77 d2 + q, R2 = floor(t / 60) and q = t - 60 R2,
+   gf += d1 - R2 [32]. Then gsum += gf - floor(77 e2p / 60) [32], and
+   nsum += 1. The remainder q carries the fraction of 77/60 d2 from dump to
+   dump, so in geometric motion gf does not drift. The L2 phase is its NCO
+   phase plus its discriminator error. Without the error term an L1 slip would
+   cancel, because the aiding moves the L2 NCO by 60/77 of it.
+3. When nsum reaches or passes SLIP_SPACING (0 acts as 1), x = gsum - L [32],
    gsum = 0 and nsum = 0, and the entry x is tested:
 
    * xold = x[wp] if count = 32, else 0.
-   * pred = ((S1 x 396) >>> 16) - (S0 >>> 4), r = x - pred [32]. pred is the
-     least-squares straight line through the last 32 entries, extrapolated one
-     entry ahead.
+   * pred = floor((33 S1 - 341 S0) / 5456) [32], r = x - pred [32]. pred is
+     the least-squares straight line through the last 32 entries, extrapolated
+     one entry ahead, and is exact for entries on any constant or straight
+     line.
    * If count = 32 and abs(r) > SLIP_THRESHOLD, a slip is found. SLIP_FLAGS[c]
      is set, and a slip record {x, r, time of D} is made if CONTROL[2] is set.
      Then L = L + r and x = x - r [32 each], which makes x equal to pred. The
@@ -723,8 +759,8 @@ performs:
    and srr are unsigned.
 
 Then n += 1, and a 100 Hz record {c, generation, time, resid1, resid2, u1, u2}
-is made if CONTROL[0] is set when the record is loaded. When n reaches max(2,
-STATS_INTERVAL), each band computes with N = n:
+is made if CONTROL[0] is set when the record is loaded. When n reaches or
+passes max(2, STATS_INTERVAL), each band computes with N = n:
 
 * mp = sp / N, mpp = spp / N, v = max(0, mpp - mp x mp), and
   s4 = min(65535, (isqrt(v) <<< 12) / mp), or 0 if mp is 0.
@@ -740,19 +776,34 @@ generation of that sample, and the statistics sums and n return to 0.
 ============
 
 Every reset is asserted asynchronously and released through a two-flop
-synchroniser in its own domain. Each asynchronous FIFO is reset as a unit, so a
-reset of either side resets both sides, and each side is released by its own
-synchroniser. A side refuses transfers until both sides are out of reset, so no
-port accepts a transfer while the logic behind it is in reset. What each reset
-does when it is applied alone is given below.
+synchroniser in its own domain. ``rst_n`` and the core hold reach the reset
+synchronisers directly. The sample hold and the link reset pulse first pass a
+two-flop synchroniser on ``core_clk``. The resets that they assert are
+asserted from that synchronised level and released when the request itself
+ends, so every ``core_clk`` register that they reach changes only in step with
+``core_clk``. The same level stops the pop
+from the sample FIFO and the record writer's hand-over in the cycle in which
+the reset lands. Each asynchronous FIFO is reset as a unit, so both sides are
+reset together, and each side is released by its own synchroniser.
+
+The request and response FIFOs refuse transfers until both their sides are out
+of reset. The other two FIFOs do not wait for the far side. The write side of
+the sample FIFO starts at the third ``smp_clk`` edge after its own reset is
+released, whatever the state of its core side, and the core side leaves reset
+two ``core_clk`` edges after the release, so it is always out first. The record
+writer takes records from the second core cycle after the core side of the
+record buffer leaves reset, before the host side is out, and those records are
+sent once it is out. Both orders rely on ``core_clk`` running when the reset is
+released (section 1.2). What each reset does when it is applied alone is given
+below.
 
 ========================  ========================================================================================
 Reset                     Outcome
 ========================  ========================================================================================
 ``rst_n``                 Every domain is reset. Both holds clear, all registers take reset values, every channel is parked with generation 0, TB restarts at 0.
 core hold (data[0])       The ``core_clk`` domain is reset for as long as the hold is set: lanes, engines, dump queue, registers, sample bus and timebase, the read side of the sample FIFO, the record writer and the core sides of the request FIFO, the response FIFO and the record buffer. Every channel is parked with generation 0 and its fresh flags set. TB restarts at 0. A record in flight is padded (section 3.7). The link answers 0x4 to every core address while the domain is in reset.
-sample hold (data[1])     The ``smp_clk`` domain (capture and the write side of the sample FIFO) is reset, with the sample FIFO as a unit. No samples arrive, frames are empty and TB stops. Channels keep their state.
-link reset (data[2])      The host link is reset for 16 ``host_clk`` cycles: receiver, parser, transmitter, REQUEST_DROPS and the host sides of the three FIFOs, so the FIFOs are reset as units. ``host_tx_valid`` is 0 and received nibbles are ignored. The holds are kept. The core side discards a record that is not yet published and drops records until the host side is out of reset.
+sample hold (data[1])     The ``smp_clk`` domain (capture and the write side of the sample FIFO) is reset, with the sample FIFO as a unit, from two to three ``core_clk`` edges after the hold is set until the hold is cleared (section 2.3). No samples arrive, frames are empty and TB stops. Channels keep their state.
+link reset (data[2])      The host link is reset for 16 ``host_clk`` cycles: receiver, parser, transmitter and REQUEST_DROPS. The request FIFO, the response FIFO and the record buffer are reset as units from two to three ``core_clk`` edges after the pulse starts until it ends, and their host sides leave reset on the same edge as the link. ``host_tx_valid`` is 0 and received nibbles are ignored. The holds are kept. Records already in the record buffer are lost and not counted in RECORD_DROPS. A record offered while the core side is in reset, including one whose words were being written, is dropped and counted.
 ========================  ========================================================================================
 
 After each reset the first access behaves as follows. A nibble on the first

@@ -161,8 +161,12 @@ clock is stopped.
 ===============
 
 The loop engine's schedule is fixed at 32 core cycles from the lane's capture
-of a dump to the last rate write held in the lane's staging register, against
-the 40 cycles allowed. Its cycle table is given in the interface specification.
+of a dump to the last rate write held in the lane's staging register. Its cycle
+table is given in the interface specification. The lane applies the rates at
+a fixed point 256 samples after the dump sample, so that every dump's rates
+take effect at the same distance whatever the queue ahead of it, and the first
+sample with the new rates on both bands comes about 804 core cycles after the
+capture. That misses the 40 cycles allowed from a dump to new NCO rates.
 The engine pops only when it is idle, no 100 Hz sample waits, the slip test is
 idle and the filter FIFO has room, and then runs without stalls. One 32-bit
 adder forms all loop sums in place. The aiding products (dcar1 x 51067 and
@@ -187,23 +191,31 @@ schedule is given below.
 t          Memory                                         Datapath
 =========  =============================================  ==============================================
 4          state address word 6                           generation check, fresh flag, divider loaded
-5 to 11    read state words 6, 1, 0, 2, 3, 4, 5           divide from t5 to t18
+5 to 12    read state words 6, 1, 0, 2, 8, 3, 4, 5, 7     divide from t5 to t18
 8                                                         d2 = ph2 - prev2, entry decided
-9 to 13                                                   gf + ph1 - prev1, R(d2) by shift-add
-14 to 16   write words 0, 1, 2 (prev1, prev2, gf)         gf -= R(d2), gsum += gf, S1 x 396 (t14 to t17)
-18                                                        prediction
-19 to 23   read x[wp] at t23 if the history is full       R(e2p) by shift-add
-24 to 26   write word 3 (gsum) and x[wp] at t26           x, r, S0 and S1 updates, slip decision
-27 to 29   write words 4, 5, 6, slip flag and record      busy falls at t29
+9 to 11                                                   gf + ph1 - prev1, t = 77 d2 + q
+12 to 14   write words 0, 1 (prev1, prev2) at t13, t14    t / 60 estimate by shift-add
+15 to 16                                                  gf -= R2 with its correction, new q, 33 S1
+16 to 19                                                  99 S1 - 1023 (S0 mod 16), / 16368 estimate
+17 to 18                                                  gsum += gf, less the level on an entry
+19 to 20                                                  prediction with its correction
+20 to 24   write words 2, 8 (gf, q) at t23, t24           floor(77 e2p / 60), gsum -= it (x)
+24 to 26   read x[wp] at t24, write word 3 (gsum)         r, slip decision
+27 to 29   write words 4, 5, 6 and x[wp], slip flag,      S0 and S1 updates, busy falls at t30
+           record
 =========  =============================================  ==============================================
 
 The slip test is idle from t30, two cycles before the engine can pop again. On a
 fresh job the reads are skipped and the same write slots store ph1, ph2 and
-zeros. The constant products use a 43-bit shift-add accumulator that starts at
-the lowest term, so every partial sum keeps the exact floor
-(84104 = 2^3 + 2^7 + 2^11 + 2^14 + 2^16 and 396 = 2^2 + 2^3 + 2^7 + 2^8). The
-L2 phase error is a restoring divide with one quotient bit per cycle, and 14
-steps give the whole quotient because abs(l2q) never exceeds the divisor.
+zeros. The constant ratios use a 48-bit shift-add accumulator that adds three
+terms a step, so every partial sum keeps the exact floor. Each division by 60
+or by 16368 is a short product series that lands within one of the quotient,
+and a check on the low bits of its remainder then adds -1, 0 or +1 on the
+32-bit adder a step later, which makes it exact. floor(77 e2p / 60) is
+floor((656 e2p + D + 4) / 512) with D = e2p (1 + 2^-4)(1 + 2^-8), which
+is exact for every 15-bit e2p. The L2 phase error is a restoring divide with one quotient bit per
+cycle, and 14 steps give the whole quotient because abs(l2q) never exceeds the
+divisor.
 
 1.6 Filter engine and record writer
 ===================================
@@ -353,11 +365,15 @@ host_clk             core_clk    record buffer Gray read pointer, published afte
 host_clk             core_clk    request FIFO, one request of 48 bits in flops, toggle pointers
 core_clk             host_clk    response FIFO, one response of 48 bits in flops, toggle pointers
 core_clk             host_clk    core reset state (LINK_STATUS bit 2), level synchroniser
-each FIFO side       other side  reset state of the other side, level synchroniser
-host_clk             core_clk    core hold into the core reset synchroniser
-host_clk             smp_clk     sample hold into the sample reset synchroniser
+host_clk             core_clk    request and response FIFOs, reset state of the host side, level synchroniser
+core_clk             host_clk    request and response FIFOs, reset state of the core side, level synchroniser
+host_clk             core_clk    core hold into the core_clk reset synchronisers
+host_clk             smp_clk     core hold into the sample FIFO write side reset synchroniser
+host_clk             core_clk    sample hold and link pulse, two-flop synchronisers
+core_clk             smp_clk     sample hold as seen on core_clk into the smp_clk reset synchronisers
+core_clk             host_clk    link pulse as seen on core_clk into the host side FIFO reset synchroniser
 pps_in               core_clk    two-flop synchroniser
-rst_n                each clock  reset synchroniser, asynchronous assertion
+rst_n                each clock  reset synchroniser, asynchronous assertion, and a direct clear of the two synchronisers above
 ===================  ==========  ==================================================================
 
 =================
