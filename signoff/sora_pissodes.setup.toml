@@ -150,9 +150,10 @@ reason = "sample hold, sample FIFO hold and link pulse on host_clk, each into it
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core.u_clock_reset.core_hold", "u_core.u_clock_reset.u_sample_hold_sync.stage2",
+from   = ["u_core.u_clock_reset.core_hold", "u_core.u_clock_reset.sample_hold", "u_core.u_clock_reset.fifo_hold",
+          "u_core.u_clock_reset.link_pulse", "u_core.u_clock_reset.u_sample_hold_sync.stage2",
           "u_core.u_clock_reset.u_fifo_hold_sync.stage2", "u_core.u_clock_reset.u_link_pulse_sync.stage2"]
-reason = "core hold on host_clk into the core_clk and FIFO reset synchronisers, and the sample hold, sample FIFO hold and link pulse as seen on core_clk into the smp_clk and FIFO reset synchronisers"
+reason = "core hold on host_clk into the core_clk and FIFO reset synchronisers; the sample hold, sample FIFO hold and link pulse assert their resets from their core_clk copies and release them from their host_clk flops"
 
 [[crossing]]
 scheme = "reset"
