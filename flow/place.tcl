@@ -22,12 +22,13 @@ proc drop_regions {} {
     }
 }
 
-global_placement -density $place_density
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement {*}$routability -density $place_density
 if {$region_stage eq "first"} {
     drop_regions
 }
 source $::env(ROOT)/flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$routability -density $place_density
 drop_regions
 
 # -----------------------------------------------------------------------------

@@ -95,9 +95,14 @@ set east_edge_gap      60.0
 
 # Soft placement blockages at SRAM channel mouths: macro, side and depth in
 # um beyond its halo. Global routing overflowed at the north-west corner of
-# the record buffer in run r04.
+# the record buffer in run r04. At nine channels the wires between the centre
+# band and the loop channel also pass the north-east corner of the second slip
+# history, where one gcell edge stayed one track over in run r34.
 set channel_mouths {
     u_record_buf west 60.0
+}
+if {$::env(LEVEL) eq "sora_pissodes_ch9"} {
+    lappend channel_mouths u_slip_hist1 east 60.0
 }
 
 # =============================================================================
@@ -136,6 +141,13 @@ set sync_first_stage   {*.stage1*}
 
 set signal_layers      Metal2-Metal5
 set place_density      0.60
+
+# At nine channels the slip test's cells sit on both sides of a band of loop
+# channel logic at about 60 % density, under the gap between the slip history
+# and the record buffer, and the datapath's nets cross it on the vertical
+# layers. Global routing of run r34 left 5 gcell edges there one track over, so
+# placement at that level spreads cells where its routing estimate congests.
+set place_routability  [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 
 # Regions by level: name, units, area (regions.tcl). Release 1.0 has none.
 # In the nine-channel core the loop engine and slip test start in the west of
