@@ -20,11 +20,13 @@ set sram_macros {
 # Core side from the first synthesis: standard-cell area after the scan swap,
 # plus a share for clock tree, hold and repair, and the SRAMs, at the target
 # utilization. The share is the growth measured from the scan netlist to the
-# routed design in run r01 (8 %). A fixed side, once chosen, is set in
-# core_side (or CORE_SIDE).
+# routed design in run r01 (8 %). Each level keeps the side that its RTL gave
+# at freeze (runs r01 and r26), since the outline is a goal of its sign-off;
+# CORE_SIDE set to an empty string sizes the core from synthesis again.
 set utilization_target 0.52
 set repair_share       0.08
-set core_side          [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : ""}]
+set frozen_core_sides  {sora_pissodes 1908.90 sora_pissodes_ch9 2079.00}
+set core_side          [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : [dict get $frozen_core_sides $::env(LEVEL)]}]
 
 # Ring from the die edge: bond pad 70, seal ring offset 70, I/O cell 180 and a
 # gap of 20 that holds the core supply ring.
