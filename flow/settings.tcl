@@ -202,13 +202,14 @@ set hold_margin        0.1
 set eco_hold_margin    0.03
 
 # Hold uncertainty at the SRAM clock pins in the last func repair on
-# extracted wires: the constraints' 0.05 ns and 0.12 ns more. Sign-off timed
+# extracted wires: the constraints' 0.05 ns and 0.15 ns more. Sign-off timed
 # a data input of the record buffer at 0.052 ns where these wires gave
 # 0.114 ns (fast corner, run r21). Over all 426 SRAM inputs the sign-off's
-# parasitics gave up to 0.109 ns less slack than these wires in release 1.0
-# (run r25) and up to 0.103 ns less in the nine-channel layout (run r26), so
-# both need 0.16 ns; make sram-hold compares the two on each layout.
-set sram_hold_uncertainty 0.17
+# parasitics gave up to 0.137 ns less slack than these wires in the layout of
+# the repaired RTL (run r37, at u_slip_hist1 A_DIN[2]), against 0.109 ns in
+# release 1.0 (run r25), so it needs 0.19 ns and 0.01 ns is kept in hand;
+# make sram-hold compares the two on each layout.
+set sram_hold_uncertainty 0.20
 
 # A gated branch whose earliest sink leads the earliest ungated sink by more
 # than branch_lead_min gets one buffer behind its gate: the first cell of
