@@ -17,10 +17,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 extract_wires 5_shift
 report_stage 5_shift
 
-if {[sta::worst_slack -min] < $eco_hold_margin} {
+if {[sta::worst_slack -min] < $shift_hold_margin} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $shift_hold_margin
     detailed_placement
     global_route -end_incremental
     repair_antennas -ratio_margin $antenna_margin

@@ -201,6 +201,14 @@ set cts_root_buffer    sg13g2_buf_16
 set hold_margin        0.1
 set eco_hold_margin    0.03
 
+# Hold margin of the shift repair on the routed database. In release 1.0's
+# layout of the repaired RTL, chain 3 starts at a filter engine register
+# behind that unit's clock gate, 133 fF of wire from its scan_in pad. The
+# flow's wires gave that path +0.050 ns, so the repair did not run, and
+# sign-off found -0.038 ns at the slow corner (run r39). The nine-channel
+# layout's repair at 0.03 ns passed sign-off (run r40).
+set shift_hold_margin  [dict get {sora_pissodes 0.12 sora_pissodes_ch9 0.03} $::env(LEVEL)]
+
 # Hold uncertainty at the SRAM clock pins in the last func repair on
 # extracted wires: the constraints' 0.05 ns and 0.15 ns more. Sign-off timed
 # a data input of the record buffer at 0.052 ns where these wires gave
