@@ -9,16 +9,18 @@ Sora-Pissodes integration notes
 Sora-Pissodes (``sora_pissodes``) is one flat die of 2,588.96 um square on
 IHP SG13G2, with a core of 1,908.96 x 1,908.90 um inside a ring of 64 pads,
 sixteen on each side. It is signed off flat at 120 MHz in two modes, ``func``
-and ``shift`` (run r22, release 1.0 at commit 0e602f7, and the release run r23). This document gives what the package and the
+and ``shift`` (run r41, the repaired RTL at commit 92ce152). This document gives what the package and the
 board must provide, how the chip starts and is tested, and the views handed
 over with their limits. The behaviour at the pins is given in the interface
 specification and the structure in the plan.
 
 The figures below name the run or build that made them. The hand-off files,
 the pinout, the clock report and the pictures are made by make targets from
-the final database. Those in ``doc/`` come from the database of run r22, a
-fresh clone of commit 0e602f7 built from synthesis to GDS, whose final DEF
-equals that of the release run r23 byte for byte.
+the final database. Those in ``doc/`` come from the database of run r41, a
+fresh clone of commit 92ce152 built from synthesis to GDS, and those of the
+nine-channel level, with the suffix ``_ch9``, from run r40. Release 1.0 is
+commit 0e602f7 (runs r22 and r23), with the RTL before the repairs that the
+README lists.
 
 ==========================
 1. Package and pad ring
@@ -105,8 +107,8 @@ east   1    1    1      1
 north  4    4    3      2
 =====  ===  ===  =====  =====
 
-The static drop at the workload's power is 0.32 % (3.8 mV) on each core rail
-(run r22), against 3 %.
+The static drop at the workload's power is 0.30 % (3.7 mV) on each core rail
+(run r41), against 3 %.
 
 ==========
 2. Clocks
@@ -188,15 +190,15 @@ muxes at the roots of the ``core_clk`` and ``smp_clk`` trees then select
 ``host_clk``, every clock gate is held open, and every flop shifts on
 ``host_clk`` at 40 ns. The reset synchronisers are bypassed, so ``rst_n``
 reaches every flop directly and must be held high while shifting. Scan is full
-on the four chains below (run r22).
+on the four chains below (run r41).
 
 =====  ========  ==========  ======  =======================================================
 Chain  Input     Output      Flops   Lockup latch
 =====  ========  ==========  ======  =======================================================
-0      scan_in0  scan_out0   3,045   ``scan_lockup_0_0``, from the smp_clk tree to core_clk
-1      scan_in1  scan_out1   3,046   none
-2      scan_in2  scan_out2   3,046   none
-3      scan_in3  scan_out3   3,046   ``scan_lockup_3_1``, from the core_clk tree to host_clk
+0      scan_in0  scan_out0   3,063   ``scan_lockup_0_0``, from the smp_clk tree to core_clk
+1      scan_in1  scan_out1   3,063   none
+2      scan_in2  scan_out2   3,064   none
+3      scan_in3  scan_out3   3,064   ``scan_lockup_3_1``, from the core_clk tree to host_clk
 =====  ========  ==========  ======  =======================================================
 
 A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one
@@ -204,7 +206,10 @@ clock tree to another, and no chain ends on the first stage of a
 synchroniser. The seven SRAMs are not in the chains and are not tested by
 scan. The scan inputs are timed at 2.0 to 18.0 ns after ``host_clk`` and the
 scan outputs at 12 ns clock-to-out into 10 pF, as the host link is. In
-``func`` the scan outputs carry nothing.
+``func`` each scan output follows the last register of its chain. Chain 1
+ends on the sample bus's frame phase register, so ``scan_out1`` toggles every
+frame and its pad draws 4.9 mW into 10 pF in the workload (run r41), which the
+board can avoid by leaving the pin unloaded.
 
 ========================
 5. Interface budgets
@@ -214,7 +219,7 @@ Every budget counts from the clock edge at the chip's clock pin. The board
 load is 10 pF on every output, which is above the output pad's Liberty limit
 but within its delay tables. The budgets of the sample and host interfaces are
 listed below, and the sign-off timed them all with positive slack (setup
-+0.941 ns over the design, hold +0.099 ns, run r22).
++0.993 ns over the design, hold +0.145 ns, run r41).
 
 =====================================  ==========  ======  =========  =====
 Pins                                   Clock       Min     Max        Load
@@ -281,25 +286,24 @@ the derates and extracted parasitics, one row for each SRAM clock pin and each
 gated branch against the 3.5 ns insertion and 0.6 ns skew targets, and the
 ``smp_clk`` and ``host_clk`` trees with their own figures. It fails when a
 target is missed, and ``make clock-handoff-bad`` shows it failing against a
-skew target of 0.3 ns. The main figures are given below (run r22).
+skew target of 0.3 ns. The main figures are given below (run r41).
 
 =====================================  ========  ========  ========
 Figure                                 core_clk  smp_clk   host_clk
 =====================================  ========  ========  ========
-sinks                                  11,864    95        234
-insertion, latest late arrival         2.465 ns  1.317 ns  3.282 ns
-earliest early arrival                 1.975 ns  1.081 ns  2.853 ns
-skew                                   0.490 ns  0.235 ns  0.428 ns
-SRAM clock pin ahead of its registers  0.085 ns            0.095 ns
+sinks                                  11,934    95        235
+insertion, latest late arrival         2.493 ns  1.257 ns  2.908 ns
+earliest early arrival                 1.973 ns  0.990 ns  2.525 ns
+skew                                   0.520 ns  0.267 ns  0.383 ns
+SRAM clock pin ahead of its registers  0.053 ns            0.046 ns
 =====================================  ========  ========  ========
 
-The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns`` (3.09
-and 1.17 ns in run r22) measure other things, and the report's last section
-reads them from the report of the full sign-off run. ``clock_latency_ns`` is
-the largest of the mean clock arrivals at the registers on port paths, one for
-each clock, mode and corner, and comes from the 118 ``host_clk`` port
-registers in ``func`` at the slow corner. ``clock_skew_ns`` is one figure for
-the whole check, which counts 12,193 clock pins in each mode, the sinks of all
+The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns``
+(2.89 and 1.19 ns in run r41) measure other things, and the report's last
+section reads them from the report of the full sign-off run.
+``clock_latency_ns`` is the largest of the mean clock arrivals at the
+registers on port paths, one for each clock, mode and corner.
+``clock_skew_ns`` is one figure for the whole check, over the sinks of all
 three trees together. Neither is held against the 3.5 ns insertion or the
 0.6 ns skew target.
 
@@ -311,7 +315,7 @@ sessions: the LEF abstract and both Liberty models in OpenROAD 26Q2, and the
 netlist, SPEF and the SDC of each mode in OpenSTA 3.1.0 with the kit's slow
 Liberty. A view that cannot be read fails the target, and ``make
 handoff-readback-bad`` shows it failing on a slow Liberty model cut in half.
-On the views of run r22 every session ended without error and printed the
+On the views of run r41 every session ended without error and printed the
 results below.
 
 =========================  ===================================================================
@@ -321,16 +325,16 @@ LEF abstract               macro sora_pissodes, class BLOCK, 2,588.96 x 2,588.96
                            (36 signals and the four supplies), 7 obstruction shapes
 Liberty, slow and fast     libraries sora_pissodes_slow and sora_pissodes_fast, 44 pins each
                            (the 36 signal bits and 8 buses), no LEF signal pin missing
-netlist                    197,388 instances and 36 ports, with the I/O fillers and corner
+netlist                    199,775 instances and 36 ports, with the I/O fillers and corner
                            cells as black boxes, which have no Liberty view
 SPEF                       every driver annotated but 35 SRAM outputs that drive nothing
                            (u_record_buf port A and u_loop_state bits 57 to 59)
 func SDC                   clocks core_clk, host_clk and smp_clk; worst setup slack
-                           +0.911 ns, hold +0.291 ns at the slow corner, no negative slack
-shift SDC                  clock host_clk; worst setup slack +2.369 ns, hold +0.136 ns
+                           +0.967 ns, hold +0.421 ns at the slow corner, no negative slack
+shift SDC                  clock host_clk; worst setup slack +2.151 ns, hold +0.230 ns
 =========================  ===================================================================
 
-Two warnings of ``check_setup`` were printed. In ``func`` it counts 11,959
+Two warnings of ``check_setup`` were printed. In ``func`` it counts 12,029
 register and latch pins with multiple clocks, the sinks of the ``core_clk`` and
 ``smp_clk`` trees. In a session with the same views the case analysis
 disables the test inputs of both clock muxes and no path through the
@@ -339,8 +343,8 @@ disables the test inputs of both clock muxes and no path through the
 ``shift`` it counts two inputs without an input delay, ``test_mode`` and
 ``scan_en``, which the mode holds by case analysis. The slack above is on the
 flow's own extraction and the slow Liberty alone. The signed-off figures are
-the sign-off command's (setup +0.941 ns and hold +0.099 ns over every corner,
-run r22).
+the sign-off command's (setup +0.993 ns and hold +0.145 ns over every corner,
+run r41).
 
 6.4 DRC and LVS
 ===============
@@ -349,7 +353,8 @@ The sign-off's DRC and LVS treat the SRAMs, the I/O cells and the corner
 cells as black boxes, so the insides of these kit cells are not checked here. The full sign-off leaves the kit's extra DRC
 rules out at this size. They run on their own with ``make drc-extra-rules``
 (112 to 135 minutes, mostly on one core), and all 863 rules passed on the GDS
-of runs r16, r19 and r22. A new GDS needs that run of its own.
+of runs r16, r19 and r22. A new GDS needs that run of its own, and those of
+runs r40 and r41 have not had it.
 
 6.5 Pictures
 ============
@@ -379,8 +384,8 @@ side through the root buffer and the clock gates to every sink.
    :width: 640px
    :alt: Routed core_clk tree of sora_pissodes
 
-Both pictures were made by ``make image`` at commit 0e602f7 from the database
-of run r22.
+Both pictures were made by ``make image`` at commit 92ce152 from the database
+of run r41.
 
 ====================
 7. Known limitations
@@ -391,42 +396,44 @@ run that measured it.
 
 * A dump reaches new NCO rates on both bands about 804 core cycles after its
   capture, against the 40 cycles of the requirements (LOOP_LATENCY_MAX reads
-  807 at six channels and 804 at nine in the bench's workload, run r34). The
+  807 at six channels and 804 at nine in the bench's workload, runs r41 and r40). The
   loop engine has written all three rates 32 cycles after the capture, but the
   lane applies them at a fixed point 256 samples after the dump sample
   (Sora-Pissodes interface specification, section 6.3), so that every dump's
   rates take effect at the same distance whatever the queue ahead of it.
 
-* The ``core_clk`` skew target is met with 110 ps to spare (0.490 ns against
-  0.6 ns, runs r21 and r22), with ``sg13g2_buf_16`` inside the tree and a
-  buffer behind each clock gate whose branch led the ungated registers. The
+* The ``core_clk`` skew target is met with 80 ps to spare (0.520 ns against
+  0.6 ns, run r41), with ``sg13g2_buf_16`` inside the tree and a buffer
+  behind each clock gate whose branch led the ungated registers. The
   buffers' threshold was set from one layout's shift under metal fill (run
-  r15). The detrend SRAMs' clock pins lead their registers by 0.085 ns and the
-  record buffer's port B leads its ``host_clk`` registers by 0.095 ns, against
-  0.1 ns (run r22).
+  r15). The largest lead of an SRAM clock pin over its registers is
+  0.053 ns (``u_slip_hist0/A_CLK``), against 0.1 ns (run r41).
 * Nine registers of ``config_regs`` are listed as retimed. The register
   comparison with the RTL finds states in which their next states differ, and
   the equivalence check of the final netlist against the RTL proves every
-  output and macro pin equal (run r07). In the sign-off's comparison 9
-  compare points of the slip test rest on 20,000 random cycles rather than a
-  proof (no run record names the run).
-* The bench catches 90 % of the mutants over all modules and 95 % of those in
-  control logic by its own eleven runs, with lines at 98.7 % and branches at
-  96.5 % (runs r22 and r23). Four
-  mutants survive, each argued to be unobservable at the pins.
+  output and macro pin equal (run r41). In the sign-off's comparison
+  9 of 38510 compare points rest on 20000 random cycles (u_core.u_slip_test.remainder[10], u_core.u_slip_test.remainder[2], u_core.u_slip_test.remainder[3] and 6 more).
+* The bench catches 86.7 % of the mutants over all modules and 95 % of
+  those in control logic by its own eleven runs, with lines at 98.9 % and
+  branches at 96.8 % (run r41). Five mutants survive, each argued to be
+  unobservable at the pins.
 * The first ``time_mark`` rise after a core reset must come within one sample
   and six core periods of the TB 0 word at the pins. The tightest release
-  meets the bound by 1.2 ns (run r13).
+  met the bound by 1.2 ns in run r13, which was not measured again.
 * The multicycle paths to ``slip_alarm`` and ``time_mark`` rest on the RTL
   assertions ``alarm_two_cycles`` and ``mark_two_cycles``, which the bench
   runs.
 * The kit's extra DRC rules run outside the full sign-off (section 6.4). On
   the layout of r09 they found TopVia2 under the passivation opening of every
-  bond pad (rule Pad.kR, 9,216 markers, run r12), and all 863 rules pass on the
-  GDS of runs r16, r19 and r22.
-* The bench's eleven runs take 46 s together in run r20, against the 40 s
-  aimed at, and the CI took 1,565 s at its last measured landing against
-  20 minutes. Neither changes the chip.
+  bond pad (rule Pad.kR, 9,216 markers, run r12), and all 863 rules passed on
+  the GDS of runs r16, r19 and r22. They were not run on the GDS of runs r40
+  and r41.
+* ``scan_out1`` toggles every frame in ``func`` (section 4), 4.9 mW of pad
+  power into 10 pF in the workload of run r41. Which register ends a chain
+  follows the placement. In the layouts of runs r35 and r40 all pads together
+  drew under 0.04 mW.
+* The bench's eleven runs take 55 s together in run r41, against the 40 s
+  aimed at. This does not change the chip.
 
 =============================
 8. Nine-channel derivative
@@ -435,8 +442,8 @@ run that measured it.
 The derivative ``sora_pissodes_ch9`` is a second die of the same design with
 nine channels in three lanes. Its ports, pads and their order, package, lead
 numbering, clocks, modes, resets, test mode and interface budgets are those
-of sections 1 to 5. What differs at integration is listed below, from run r32
-(commit d4e551d).
+of sections 1 to 5. What differs at integration is listed below, from run r40
+(commit cc8a269).
 
 ==================================  ======================  ======================
 Item                                ``sora_pissodes``       ``sora_pissodes_ch9``
@@ -446,8 +453,8 @@ pad pitch                           about 121.8 um          about 132.4 um
 bond pad centres                    ``doc/pinout.rst``      ``doc/pinout_ch9.rst``
 ``ID`` register                     0x5350_0006             0x5350_0009
 channels, lanes                     6, 2                    9, 3
-workload power (bench workload)     24.39 mW                36.80 mW
-``core_clk`` insertion, skew        2.465 ns, 0.490 ns      2.809 ns, 0.574 ns
+workload power (bench workload)     29.27 mW                35.79 mW
+``core_clk`` insertion, skew        2.493 ns, 0.520 ns      2.912 ns, 0.607 ns
 ==================================  ======================  ======================
 
 Every hand-off view carries the level's name: the GDS top cell, the LEF
@@ -456,14 +463,15 @@ macro, the Liberty libraries and cell (``sora_pissodes_ch9_slow`` and
 LEVEL=sora_pissodes_ch9 handoff`` into ``build/sora_pissodes_ch9/handoff``.
 The signed-off GDS keeps the RTL top's name as its top cell, since the
 sign-off reads the cell by that name; the hand-off GDS is the same layout
-with the top cell renamed. In run r32 the hand-off wrote every view and its
-clock report, in which every SRAM clock pin meets the 0.1 ns lead (the record
-buffer's ``host_clk`` read clock leads its registers by 0.032 ns, after the
-delay buffer of run r29; 0.165 ns in run r28); the committed
+with the top cell renamed. In run r40 the hand-off wrote every view and its
+clock report, which misses two targets: the ``core_clk`` skew of 0.607 ns
+against 0.6 ns, and the record buffer's write clock ``A_CLK``, which leads the
+registers that write it by 0.129 ns against 0.1 ns (the ``host_clk`` read
+clock leads by 0.037 ns). Both stand open. The committed
 ``doc/clock_report_ch9.txt`` is that report with the sign-off command's clock
 figures. The views were read back: the LEF macro ``sora_pissodes_ch9`` of
 2,759 um square with 40 pins, both Liberty libraries with every LEF signal
-pin, and the netlist of 242,510 instances.
+pin, and the netlist of 243,972 instances.
 
 Channels 6 to 8 take the register addresses that the interface specification
 gives for channel numbers up to 15.

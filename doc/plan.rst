@@ -584,10 +584,14 @@ driven from flops (the bit masks and delay selects are tied). That gives 426 to
 standard-cell area of 0.6 to 1.0 mm2 and well under the 8% limit for hold
 buffers. An early SRAM clock reduces the need.
 
-Sign-off timed the hold of the record buffer's write data 0.062 ns tighter
-than the flow's extracted wires did (run r21). The last func repair on
-extracted wires therefore gives the SRAM clock pins 0.12 ns of hold
-uncertainty beyond the constraints' 0.05 ns.
+Sign-off timed the hold of the SRAM inputs up to 0.137 ns tighter than the
+flow's extracted wires did on the layout of the repaired RTL (run r37; 0.062 ns
+at the record buffer's write data in run r21). The last func repair on
+extracted wires therefore gives the SRAM clock pins 0.15 ns of hold
+uncertainty beyond the constraints' 0.05 ns. The shift paths are repaired on
+the routed database with a margin of 0.12 ns at six channels, where a scan
+input's path to its chain head was 0.088 ns tighter in sign-off than in the
+flow (run r39), and 0.03 ns at nine.
 
 ================
 6. Floorplan
@@ -644,6 +648,12 @@ die side                          2,588.96 um
 standard cells, routed, no fill   1,248,859 um2
 utilization, routed               52.4%
 ================================  ========================
+
+Each level keeps the core side of its freeze (``frozen_core_sides`` in
+``flow/settings.tcl``). The repaired RTL of a later commit synthesizes to
+about 14,000 um2 more, which the formula would turn into a core of
+1,920.48 um and a die beyond the outline goal (run r35), so it fills the same
+core at 53 % (run r41).
 
 The standard cells came out above the architecture's estimate (section 1.1), so
 the core is larger than the range above. The SRAM rows fit every core of
@@ -881,13 +891,21 @@ which keeps each lane in one piece at 6 % more wire than no regions; kept
 through the timing-driven placement, they raised the routing estimate up to
 seven times its target (run r26).
 
+With the larger slip test of the repaired RTL, the slip test's cells sit on
+both sides of a band of loop channel logic under the gap between
+``u_slip_hist1`` and ``u_record_buf``, and global routing left five gcell
+edges one track over there and past the north-east corner of
+``u_slip_hist1`` (run r34). At this level global placement is therefore
+routability-driven, and a soft blockage of 60 um stands east of
+``u_slip_hist1``, as at the record buffer's west mouth.
+
 Two clock settings of release 1.0 were measured again on this layout (run
 r26). The fill moved the early sinks of the 214 gated branches between
 0.026 ns less and 0.028 ns more than the ungated floor, so a branch within
 0.03 ns of the floor gets a buffer at nine channels. The sign-off's
 parasitics gave up to 0.103 ns less hold slack than the flow's at the 426
-SRAM inputs, which 0.16 ns of hold uncertainty covers, and 0.17 ns is kept
-(``make sram-hold``). Single SRAM clock pins and lockup latches that lead the
+SRAM inputs, and 0.084 ns on the layout of the repaired RTL (run r40), which
+the 0.20 ns that release 1.0's level needs covers (``make sram-hold``). Single SRAM clock pins and lockup latches that lead the
 floor get a buffer of their own at this level.
 
 The record buffer's port B is clocked by ``host_clk``, and its one read

@@ -325,6 +325,14 @@ reads TIMEBASE, which must lie between the held value and the held value plus
 the samples driven since the release. Later TIMEBASE must follow the samples at
 the pins within 12 samples, and SAMPLE_OVERRUNS must stay 0.
 
+The RTL assertions of ``clock_reset`` (``sfifo_fall_step`` and its siblings)
+require the core-side resets of the sample FIFO and of the host link's FIFOs to
+change only in the time step of a rising ``core_clk`` edge, outside ``rst_n``,
+the core hold and test mode. A zero-delay run cannot show a reset that lands
+inside a core cycle, but these assertions fail where a hold or the link pulse
+asserts such a reset on a ``host_clk`` edge. On the RTL of release 1.0 they
+fail in this run and in reset_link.
+
 2.7 reset_link
 ==============
 
@@ -803,15 +811,17 @@ and none of the 45 records from dump 43 on. At nine channels the same runs
 failed at the same places, on channel 2 in the workload. The seed_idle run
 passed, because the first release already treats a STATS_INTERVAL of 1 as 2.
 
-With the repaired RTL the bench check of the sign-off command
-(``signoff run CONFIG --only design,bench -j 3``) passed all eleven runs at six
-channels. At nine channels the reset_core run failed the first time_mark check
-of section 2.5 after the core hold is cleared, which the rules of section 2.1
-do not touch:
+The reset assertions of ``clock_reset`` (section 2.6), added alone to the RTL
+of release 1.0, fail in the reset_sample and reset_link runs, where the sample
+hold and the link pulse assert their FIFO resets on a ``host_clk`` edge:
 
 .. code-block:: text
 
-   ERROR 5604543.1 ns reset_core: time_mark still 0 84.4 ns after TB 0 reached the pins, the limit is 76.2 ns
+   [371343000] %Error: clock_reset.sv:200: Assertion failed in sora_tb.dut.u_core.u_clock_reset.sfifo_fall_step.sfifo_fall_exempt: 'assert' failed.
+   [5477223000] %Error: clock_reset.sv:210: Assertion failed in sora_tb.dut.u_core.u_clock_reset.hfifo_fall_edge: 'assert' failed.
+
+With the repaired RTL every run passes at both levels, in the sign-off runs
+r41 (six channels) and r40 (nine channels).
 
 The figures that changed are given below. The simulated times are those of the
 bench and do not depend on the machine.
@@ -825,17 +835,21 @@ slip                   12.02 ms            13.65, 13.67 ms     69 and 97 records
 =====================  ==================  ==================  ==================================
 
 The slip run is 1.6 ms longer, because it now ends after dump 50, where the
-lowered STATS_INTERVAL closes its interval. The sign-off reported 58 s for
-the eleven runs at six channels and 81 s at nine, on three cores of a 15-core
-machine shared with other work.
+lowered STATS_INTERVAL closes its interval. The sign-off runs r41 and r40
+reported 55 s for the eleven runs at six channels and 64 s at nine, on
+a machine shared with the other level's runs. In the same runs lines reached
+98.9 % and 99.0 %, branches 96.8 % and 97.2 %, and mutants 86.7 % and 90.0 % over all
+modules and 95 % and 95 % in control logic.
 
 ===========================
 4. Faults without a check
 ===========================
 
-The sign-off mutation run of release 1.0 leaves the faults below alive. For
-each of them no sequence of pin activity within the interface specification
-gives a result that differs from the correct design, so no check is added.
+The sign-off mutation runs of the repaired RTL leave the faults below alive,
+all five at six channels (run r41) and all but the dump queue's queued bit at
+nine (run r40, whose draw differs because it depends on the design). For each
+of them no sequence of pin activity within the interface specification gives
+a result that differs from the correct design, so no check is added.
 
 ========================================  ==========================================  ======================================
 Location                                  Fault                                       Reason
@@ -848,6 +862,9 @@ Location                                  Fault                                 
                                                                                       job's first write
 ``u_dump_queue``, clock gate enable       gate enable held on                         the queue's state and every wait are
                                                                                       the same with the clock running
+``u_slip_test``, state memory enable      the enable's step 13 term decodes step 5    a fresh job then reads words that it
+                                                                                      never uses, and every other job has
+                                                                                      the enable set already
 ========================================  ==========================================  ======================================
 
 The queued bit only decides whether a dump of a channel whose entry is still
@@ -876,6 +893,14 @@ into its output register. The loop engine registers words 0 to 3 in cycles 4
 to 7 of its schedule, and its first write takes place at the edge that ends
 cycle 7 (interface specification, section 7.4), so the output register is
 always reloaded by a read before the engine uses it again.
+
+The slip test's state memory enable is set at the start of a job unless the
+job is fresh, and set again at step 13 for the first write, so the fault changes
+only fresh jobs, whose enable then rises at step 5 instead of step 13. Such a
+job reads its slot's words at steps 5 to 12. Every value that a fresh job takes
+from those reads is replaced by zero before it is written back or used, and a
+fresh job makes no entry, so its records and written state are those of the
+correct design.
 
 With the clock gate of the dump queue held on, only the cycle counter keeps
 moving while nothing is pending or queued. A wait is measured from a capture

@@ -74,6 +74,19 @@ r31    stopped         -         -    -          -            -    -           r
 r32    SIGNOFF PASS    +0.388    0    +0.021     0            0    1,601,319   nine channels, every own
                                                                                check passes
 r33    SIGNOFF PASS    +0.941    0    +0.099     0            0    1,249,436   release 1.0 again, DEF = r22
+r34    layout trials   +0.878    0    +0.098     5, 1, 0      0    1,628,431   repaired RTL; nine channels:
+                                                                               routability, slip mouth
+r35    SIGNOFF FAIL    +0.817    0    +0.065     0            0    1,271,274   core sized from synthesis,
+                                                                               die over its outline
+r36    stopped         -         -    -          -            -    -           nine channels, same outline
+r37    stopped         +0.970    0    +0.100     0            0    1,271,731   frozen outlines; SRAM hold
+                                                                               uncertainty 0.17 too low
+r39    SIGNOFF FAIL    +0.993    0    -0.038     0            0    1,272,361   one shift hold path at the
+                                                                               slow corner
+r40    SIGNOFF OPEN    +0.062    0    +0.114     0            0    1,624,853   nine channels signed off,
+                                                                               loop latency open
+r41    SIGNOFF OPEN    +0.993    0    +0.145     0            0    1,284,457   release 1.0's level signed
+                                                                               off, loop latency open
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -119,6 +132,8 @@ File                       Runs
                            record buffer read clock
 ``r30_r33_levels``         r30 to r33: both levels signed off again with
                            every own check passing
+``r34_r41_repairs``        r34 to r41: the repaired RTL laid out once at
+                           both levels and signed off
 =========================  ====================================================
 
 3. Reproducing a run
