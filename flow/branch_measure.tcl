@@ -23,6 +23,16 @@ read_sdc $::env(ROOT)/constraints/func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# Where the level asks for it, the tree is measured with the database's metal
+# fill in place, as the final database will have it; the fill is not saved.
+# In the nine-channel layout of the repaired RTL the fill moved the late
+# arrivals of the lanes 0.055 to 0.081 ns, and those of the slip test only
+# 0.042 ns, so a branch buffer that fitted below the latest sink before the
+# fill passed it after (run r42 trial).
+if {$branch_measure_fill} {
+    density_fill -rules $::env(ROOT)/flow/fill.json
+}
 extract_wires 5_eco_measure
 
 set block [ord::get_db_block]
@@ -94,7 +104,8 @@ set latest [tcl::mathfunc::max {*}[dict values $late]]
 
 # A gate is listed where its branch leads the floor by more than
 # branch_lead_min, with the first cell whose largest delay keeps the
-# branch's latest sink within the latest of the tree. A buffer behind a gate
+# branch's latest sink within the latest of the tree, less
+# branch_room_margin. A buffer behind a gate
 # also delays the gates below it (a lane's own gate and its banks' gates), so
 # the gates are taken from the top down, each with the delay of the buffers
 # above it.
@@ -135,7 +146,7 @@ foreach gate $gates {
     set choice none
     if {$lead > $branch_lead_min} {
         foreach {cell delay} $branch_delay_cells {
-            if {$delay < $room} {
+            if {$delay + $branch_room_margin < $room} {
                 lappend listed [list $gate $cell]
                 dict set added $gate $delay
                 set choice $cell
@@ -148,9 +159,94 @@ foreach gate $gates {
     }
 }
 
+# Leaf buffers where the level asks for it: below a gate, the sinks of one
+# leaf buffer that all lead the floor get a buffer ahead of that leaf buffer
+# in the same way, with the delay of the buffers above it. A large gated
+# branch spreads over more than one branch's worth of skew (the slip test's,
+# 563 sinks from the west slip history to the east one), so its earliest
+# leaves lead the floor while its latest sink is the latest of the tree, and
+# no buffer behind its gate fits. Only leaves of flop clock pins alone are
+# taken; SRAM clock pins and latches follow below.
+proc leaf_driver {pin} {
+    global block
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    set driver [net_driver_term [$iterm getNet]]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return $driver
+}
+
+proc net_driver_term {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set leaf_added [dict create]
+set sink_leaf  [dict create]
+if {$branch_delay_leaves} {
+    set leaf_early [dict create]
+    set leaf_late  [dict create]
+    set leaf_gate  [dict create]
+    set leaf_mixed [dict create]
+    foreach sink $sinks {
+        lassign $sink pin gate
+        if {$gate eq ""} continue
+        set driver [leaf_driver $pin]
+        if {$driver eq ""} continue
+        set leaf [[$driver getInst] getName]
+        dict set sink_leaf $pin $leaf
+        dict set leaf_gate $leaf $gate
+        if {![string match */CLK $pin]} {
+            dict set leaf_mixed $leaf 1
+        }
+        set e [get_property [get_pins $pin] arrival_min_rise]
+        set l [get_property [get_pins $pin] arrival_max_rise]
+        if {![dict exists $leaf_early $leaf] || $e < [dict get $leaf_early $leaf]} {
+            dict set leaf_early $leaf $e
+        }
+        if {![dict exists $leaf_late $leaf] || $l > [dict get $leaf_late $leaf]} {
+            dict set leaf_late $leaf $l
+        }
+    }
+    set leaf_count 0
+    foreach leaf [lsort [dict keys $leaf_early]] {
+        if {[dict exists $leaf_mixed $leaf]} continue
+        set gate [dict get $leaf_gate $leaf]
+        set above [delay_above $gate]
+        if {[dict exists $added $gate]} {
+            set above [expr {$above + [dict get $added $gate]}]
+        }
+        set lead [expr {$floor - [dict get $leaf_early $leaf] - $above}]
+        set room [expr {$latest - [dict get $leaf_late $leaf] - $above}]
+        if {$lead <= $branch_lead_min} continue
+        set choice none
+        foreach {cell delay} $branch_delay_cells {
+            if {$delay + $branch_room_margin < $room} {
+                lappend listed [list "$leaf/A" $cell]
+                dict set leaf_added $leaf $delay
+                set choice $cell
+                incr leaf_count
+                break
+            }
+        }
+        lappend lines [format "%-64s %8.3f %8.3f %8.3f %s" "$leaf/A" [dict get $leaf_early $leaf] [dict get $leaf_late $leaf] $lead $choice]
+    }
+    puts "branch measure: $leaf_count leaf buffers get a delay buffer"
+}
+
 # Single early sinks where the level asks for it: an SRAM clock pin or a
 # lockup latch that leads the floor gets its own buffer in the same way, with
-# the delay of the buffers above it
+# the delay of the buffers above it. A lockup latch, which only the shift
+# path uses, takes its cell or chain of cells from lockup_delay_cells by its
+# lead.
 if {$branch_delay_sinks} {
     foreach sink $sinks {
         lassign $sink pin gate
@@ -167,9 +263,31 @@ if {$branch_delay_sinks} {
         set lead [expr {$floor - $e - $above}]
         set room [expr {$latest - $l - $above}]
         set choice none
-        if {$lead > $branch_lead_min} {
+        if {$lead > $branch_lead_min && [string match scan_lockup_* $pin]} {
+            # The smallest cell that takes the whole lead away, else the
+            # largest that fits
+            set fits {}
+            foreach {cell delay} $lockup_delay_cells {
+                if {$delay + $branch_room_margin < $room} {
+                    lappend fits $cell $delay
+                }
+            }
+            foreach {cell delay} $fits {
+                if {$choice eq "none" || $delay >= $lead} {
+                    set choice $cell
+                }
+            }
+            # A chain of cells is listed cell by cell: each one goes in
+            # between the pin and the cell before it
+            foreach cell $choice {
+                if {$cell ne "none"} {
+                    lappend listed [list $pin $cell]
+                }
+            }
+            set choice [join $choice +]
+        } elseif {$lead > $branch_lead_min} {
             foreach {cell delay} $branch_delay_cells {
-                if {$delay < $room} {
+                if {$delay + $branch_room_margin < $room} {
                     lappend listed [list $pin $cell]
                     set choice $cell
                     break
@@ -183,12 +301,37 @@ if {$branch_delay_sinks} {
 }
 puts $out [join [lsort $lines] \n]
 
-# SRAM clock pins outside the core_clk tree (the record buffer's port B on
-# host_clk) where the level asks for it: the lead is the mean late arrival of
-# the registers that the port reads into, directly or through repair buffers,
-# less the pin's own late arrival, as the clock hand-off report measures it. A pin leading by more than
-# sram_lead_max gets the first cell of branch_delay_cells whose delay is no
-# larger than its lead, so that the pin does not pass its registers.
+# Clock pins of the registers whose outputs drive a net, through the buffers
+# and delay cells that timing repair put on it
+proc source_clock {net depth} {
+    if {$depth > 8} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst  [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+            return "[$inst getName]/CLK"
+        }
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            return [source_clock [$input getNet] [expr {$depth + 1}]]
+        }
+    }
+    return ""
+}
+
+# SRAM clock pins where the level asks for it, on core_clk and outside it
+# (the record buffer's port B on host_clk): the lead is the mean late arrival
+# of the registers that the port reads into, directly or through repair
+# buffers, or for a port that only writes of the registers that drive it, less
+# the pin's own late arrival, as the clock reports measure it. On core_clk the
+# buffers listed above for the gates over the pin and over each register count
+# into their arrivals. A pin leading by more than sram_lead_max gets the first
+# cell of branch_delay_cells whose delay is no larger than its lead and keeps
+# it within the latest sink of the tree, so that the pin does not pass its
+# registers. A pin that already has a buffer of its own above is left out.
 # Clock pins of the registers that a net reaches at D or SCD, directly or
 # through the buffers and delay cells that timing repair put on it
 proc read_clocks {net depth} {
@@ -213,47 +356,85 @@ proc read_clocks {net depth} {
     return $clocks
 }
 
+# Delay that the listed buffers add above a core_clk sink: those of its gate
+# and of the gates over it
+proc added_above {pin} {
+    global sink_gate added sink_leaf leaf_added
+    if {![dict exists $sink_gate $pin]} {
+        return 0.0
+    }
+    set gate [dict get $sink_gate $pin]
+    if {$gate eq ""} {
+        return 0.0
+    }
+    set delay [delay_above $gate]
+    if {[dict exists $added $gate]} {
+        set delay [expr {$delay + [dict get $added $gate]}]
+    }
+    if {[dict exists $sink_leaf $pin] && [dict exists $leaf_added [dict get $sink_leaf $pin]]} {
+        set delay [expr {$delay + [dict get $leaf_added [dict get $sink_leaf $pin]]}]
+    }
+    return $delay
+}
+
 if {$branch_delay_sinks} {
-    set core_pins [lmap sink $sinks {lindex $sink 0}]
-    set host_lines {}
+    set sink_gate [dict create]
+    foreach sink $sinks {
+        dict set sink_gate [lindex $sink 0] [lindex $sink 1]
+    }
+    set buffered [lmap entry $listed {lindex $entry 0}]
+    set sram_lines {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} continue
         foreach port {A B} {
             set clock_pin [$inst findITerm ${port}_CLK]
             if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
             set pin "[$inst getName]/${port}_CLK"
-            if {$pin in $core_pins} continue
+            if {$pin in $buffered} continue
             set clocks {}
+            set kind read
             foreach iterm [$inst getITerms] {
                 if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
                 lappend clocks {*}[read_clocks [$iterm getNet] 0]
             }
-            set values [lmap clock [lsort -unique $clocks] {get_property [get_pins $clock] arrival_max_rise}]
-            if {![llength $values]} {
-                error "branch measure: $pin reads into no register"
+            set clocks [lsort -unique $clocks]
+            if {![llength $clocks] && [dict exists $sink_gate $pin]} {
+                set kind write
+                foreach iterm [$inst getITerms] {
+                    if {![regexp "^${port}_(ADDR|DIN|MEN|WEN)" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+                    set clock [source_clock [$iterm getNet] 0]
+                    if {$clock ne ""} {
+                        lappend clocks $clock
+                    }
+                }
             }
+            if {![llength $clocks]} {
+                error "branch measure: $pin reads into and is written by no register"
+            }
+            set values [lmap clock $clocks {
+                expr {[get_property [get_pins $clock] arrival_max_rise] + [added_above $clock]}
+            }]
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            set l [get_property [get_pins $pin] arrival_max_rise]
+            set l [expr {[get_property [get_pins $pin] arrival_max_rise] + [added_above $pin]}]
             set lead [expr {$mean - $l}]
+            set room [expr {[dict exists $sink_gate $pin] ? $latest - $l : 1e9}]
             set choice none
             if {$lead > $sram_lead_max} {
                 foreach {cell delay} $branch_delay_cells {
-                    if {$delay <= $lead} {
+                    if {$delay <= $lead && $delay + $branch_room_margin < $room} {
                         lappend listed [list $pin $cell]
                         set choice $cell
                         break
                     }
                 }
             }
-            lappend host_lines [format "%-64s %8.3f %8.3f %8.3f %s" $pin $l $mean $lead $choice]
+            lappend sram_lines [format "%-64s %8.3f %8.3f %8.3f %-5s %s" $pin $l $mean $lead $kind $choice]
         }
     }
-    if {[llength $host_lines]} {
-        puts $out ""
-        puts $out [format "SRAM clock pins outside core_clk: lead over the registers read into (at most %.3f ns kept)" $sram_lead_max]
-        puts $out [format "%-64s %8s %8s %8s %s" pin late regs lead buffer]
-        puts $out [join [lsort $host_lines] \n]
-    }
+    puts $out ""
+    puts $out [format "SRAM clock pins without a buffer above: lead over their registers (at most %.3f ns kept)" $sram_lead_max]
+    puts $out [format "%-64s %8s %8s %8s %-5s %s" pin late regs lead port buffer]
+    puts $out [join [lsort $sram_lines] \n]
 }
 close $out
 

@@ -198,6 +198,15 @@ set cts_repair_skew    0.20
 # branch was padded to it (run r21).
 set cts_buffers        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_root_buffer    sg13g2_buf_16
+
+# The routed tree is evened out once more on its extracted wires where the
+# level asks for it. In the nine-channel layout of the repaired RTL the slip
+# test's gated branch, 563 sinks from the west slip history to the east one,
+# held the latest sinks of the tree (2.876 ns at the routed stage against
+# 2.179 ns for the earliest, run r40), and that round took its latest sink
+# 0.052 ns earlier. Release 1.0 keeps its layout without it: there the round
+# took the latest branch's buffers down a size and raised the skew (run r21).
+set routed_tree_repair [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 set hold_margin        0.1
 set eco_hold_margin    0.03
 
@@ -222,17 +231,20 @@ set sram_hold_uncertainty 0.20
 # A gated branch whose earliest sink leads the earliest ungated sink by more
 # than branch_lead_min gets one buffer behind its gate: the first cell of
 # branch_delay_cells whose largest late delay, given beside it, keeps the
-# branch's latest sink within the latest of the tree (branch_measure.tcl). On
-# the routed tree of run r14, with wires estimated from placement, sg13g2_buf_1
-# added 0.085 to 0.094 ns early and 0.091 to 0.106 ns late at the slow corner,
-# and sg13g2_buf_2 0.066 early and 0.071 late.
+# branch's latest sink within the latest of the tree, less
+# branch_room_margin (branch_measure.tcl). On the routed tree of run r14, with
+# wires estimated from placement, sg13g2_buf_1 added 0.085 to 0.094 ns early
+# and 0.091 to 0.106 ns late at the slow corner, and sg13g2_buf_2 0.066 early
+# and 0.071 late.
 # The database's metal fill, which comes later, moved the ungated registers
 # 0.054 ns later and the 6 registers of the slip flags' gate only 0.033 ns
-# (run r15), so a branch within 0.01 ns of the floor counts as leading.
-# In the nine-channel layout the fill moved the floor 0.054 ns and the early
-# sinks of the 214 gated branches 0.026 ns less to 0.028 ns more than that
-# (run r26), so a branch within 0.03 ns of the floor counts as leading there.
-set branch_lead_min    [expr {$::env(LEVEL) eq "sora_pissodes_ch9" ? -0.03 : -0.01}]
+# (run r15), so a branch within 0.01 ns of the floor counts as leading. The
+# nine-channel level measures the tree with the fill in place
+# (branch_measure_fill), and there an sg13g2_buf_2 behind a lane's gate took
+# the lane's latest sink 0.143 ns later, 0.063 ns more than allowed for (run
+# r42 trial), so its buffers keep 0.07 ns of room below the latest sink.
+set branch_lead_min    -0.01
+set branch_room_margin [expr {$::env(LEVEL) eq "sora_pissodes_ch9" ? 0.07 : 0.0}]
 set branch_delay_cells {sg13g2_buf_1 0.11 sg13g2_buf_2 0.08}
 
 # SRAM clock pins and lockup latches that lead the floor get a buffer of their
@@ -240,6 +252,22 @@ set branch_delay_cells {sg13g2_buf_1 0.11 sg13g2_buf_2 0.08}
 # registers by 0.169 ns and a lockup latch set the earliest arrival (run r26).
 # Release 1.0 keeps its released layout without them.
 set branch_delay_sinks [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
+
+# A lockup latch that leads the floor takes the smallest of these buffers or
+# chains of buffers whose delay covers its lead, else the largest that fits.
+# In the nine-channel layout of the repaired RTL the latch at the head of
+# chain 3's slip test part led the floor by 0.136 ns, and one sg13g2_buf_1
+# took only 0.076 ns of it away, so that latch set the earliest arrival of the
+# tree (run r42 trial). The clock reports trace the tree through buffers, so
+# the chain holds buffers only.
+set lockup_delay_cells {{sg13g2_buf_1 sg13g2_buf_1} 0.15 sg13g2_buf_1 0.076}
+
+# In the nine-channel level the tree is also measured with the metal fill in
+# place, and the leaf buffers of a gated branch whose sinks lead the floor get
+# a buffer ahead of them where no buffer behind the gate fits
+# (branch_measure.tcl). Release 1.0 keeps its released layout without them.
+set branch_measure_fill  [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
+set branch_delay_leaves  [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 
 # An SRAM clock pin outside core_clk (the record buffer's port B) may lead the
 # registers that it reads into by 0.1 ns (the plan's SRAM lead). The metal
