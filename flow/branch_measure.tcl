@@ -159,9 +159,9 @@ foreach gate $gates {
     }
 }
 
-# Leaf buffers where the level asks for it: below a gate, the sinks of one
-# leaf buffer that all lead the floor get a buffer ahead of that leaf buffer
-# in the same way, with the delay of the buffers above it. A large gated
+# Leaf buffers where the level asks for it: below a gate, a leaf buffer whose
+# earliest sink leads the floor gets a buffer ahead of it in the same way,
+# with the delay of the buffers above it. A large gated
 # branch spreads over more than one branch's worth of skew (the slip test's,
 # 563 sinks from the west slip history to the east one), so its earliest
 # leaves lead the floor while its latest sink is the latest of the tree, and
@@ -442,4 +442,4 @@ close $out
 set out [open $build/branch_delay.list w]
 puts $out [lsort -index 0 $listed]
 close $out
-puts "branch measure: [llength $listed] gates get a delay buffer"
+puts "branch measure: [llength $listed] delay buffers listed, for gates, leaf buffers and single sinks"

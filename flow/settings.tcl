@@ -263,8 +263,8 @@ set branch_delay_sinks [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 set lockup_delay_cells {{sg13g2_buf_1 sg13g2_buf_1} 0.15 sg13g2_buf_1 0.076}
 
 # In the nine-channel level the tree is also measured with the metal fill in
-# place, and the leaf buffers of a gated branch whose sinks lead the floor get
-# a buffer ahead of them where no buffer behind the gate fits
+# place, and the leaf buffers of a gated branch whose earliest sinks lead the
+# floor get a buffer ahead of them
 # (branch_measure.tcl). Release 1.0 keeps its released layout without them.
 set branch_measure_fill  [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
 set branch_delay_leaves  [expr {$::env(LEVEL) eq "sora_pissodes_ch9"}]
