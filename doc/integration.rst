@@ -18,7 +18,8 @@ The figures below name the run or build that made them. The hand-off files,
 the pinout, the clock report and the pictures are made by make targets from
 the final database. Those in ``doc/`` come from the database of run r41, a
 fresh clone of commit 92ce152 built from synthesis to GDS, and those of the
-nine-channel level, with the suffix ``_ch9``, from run r40. Release 1.0 is
+nine-channel level, with the suffix ``_ch9``, from run r42, a fresh clone of
+commit 47c418c. Release 1.0 is
 commit 0e602f7 (runs r22 and r23), with the RTL before the repairs that the
 README lists.
 
@@ -352,9 +353,9 @@ run r41).
 The sign-off's DRC and LVS treat the SRAMs, the I/O cells and the corner
 cells as black boxes, so the insides of these kit cells are not checked here. The full sign-off leaves the kit's extra DRC
 rules out at this size. They run on their own with ``make drc-extra-rules``
-(112 to 135 minutes, mostly on one core), and all 863 rules passed on the GDS
-of runs r16, r19 and r22. A new GDS needs that run of its own, and those of
-runs r40 and r41 have not had it.
+(70 to 135 minutes, mostly on one core), and all 863 rules passed on the GDS
+of runs r16, r19 and r22, and on the GDS of the repaired RTL of runs r41
+(run r43) and r42 (run r44). A new GDS needs that run of its own.
 
 6.5 Pictures
 ============
@@ -396,7 +397,7 @@ run that measured it.
 
 * A dump reaches new NCO rates on both bands about 804 core cycles after its
   capture, against the 40 cycles of the requirements (LOOP_LATENCY_MAX reads
-  807 at six channels and 804 at nine in the bench's workload, runs r41 and r40). The
+  807 at six channels and 804 at nine in the bench's workload, runs r41 and r42). The
   loop engine has written all three rates 32 cycles after the capture, but the
   lane applies them at a fixed point 256 samples after the dump sample
   (Sora-Pissodes interface specification, section 6.3), so that every dump's
@@ -426,14 +427,17 @@ run that measured it.
 * The kit's extra DRC rules run outside the full sign-off (section 6.4). On
   the layout of r09 they found TopVia2 under the passivation opening of every
   bond pad (rule Pad.kR, 9,216 markers, run r12), and all 863 rules passed on
-  the GDS of runs r16, r19 and r22. They were not run on the GDS of runs r40
-  and r41.
+  the GDS of runs r16, r19 and r22, and on the GDS of runs r41 and r42 (runs
+  r43 and r44).
 * ``scan_out1`` toggles every frame in ``func`` (section 4), 4.9 mW of pad
   power into 10 pF in the workload of run r41. Which register ends a chain
-  follows the placement. In the layouts of runs r35 and r40 all pads together
-  drew under 0.04 mW.
+  follows the placement. In the layouts of runs r35, r40 and r42 all pads
+  together drew under 0.04 mW.
 * The bench's eleven runs take 55 s together in run r41, against the 40 s
   aimed at. This does not change the chip.
+* At nine channels the scan shift path from the ``time_mark`` register to its
+  pad meets its setup budget into the 10 pF board load by 0.009 ns at the
+  slow corner (run r42).
 
 =============================
 8. Nine-channel derivative
@@ -442,8 +446,8 @@ run that measured it.
 The derivative ``sora_pissodes_ch9`` is a second die of the same design with
 nine channels in three lanes. Its ports, pads and their order, package, lead
 numbering, clocks, modes, resets, test mode and interface budgets are those
-of sections 1 to 5. What differs at integration is listed below, from run r40
-(commit cc8a269).
+of sections 1 to 5. What differs at integration is listed below, from run r42
+(commit 47c418c).
 
 ==================================  ======================  ======================
 Item                                ``sora_pissodes``       ``sora_pissodes_ch9``
@@ -453,8 +457,8 @@ pad pitch                           about 121.8 um          about 132.4 um
 bond pad centres                    ``doc/pinout.rst``      ``doc/pinout_ch9.rst``
 ``ID`` register                     0x5350_0006             0x5350_0009
 channels, lanes                     6, 2                    9, 3
-workload power (bench workload)     29.27 mW                35.79 mW
-``core_clk`` insertion, skew        2.493 ns, 0.520 ns      2.912 ns, 0.607 ns
+workload power (bench workload)     29.27 mW                35.12 mW
+``core_clk`` insertion, skew        2.493 ns, 0.520 ns      2.863 ns, 0.509 ns
 ==================================  ======================  ======================
 
 Every hand-off view carries the level's name: the GDS top cell, the LEF
@@ -463,15 +467,15 @@ macro, the Liberty libraries and cell (``sora_pissodes_ch9_slow`` and
 LEVEL=sora_pissodes_ch9 handoff`` into ``build/sora_pissodes_ch9/handoff``.
 The signed-off GDS keeps the RTL top's name as its top cell, since the
 sign-off reads the cell by that name; the hand-off GDS is the same layout
-with the top cell renamed. In run r40 the hand-off wrote every view and its
-clock report, which misses two targets: the ``core_clk`` skew of 0.607 ns
-against 0.6 ns, and the record buffer's write clock ``A_CLK``, which leads the
-registers that write it by 0.129 ns against 0.1 ns (the ``host_clk`` read
-clock leads by 0.037 ns). Both stand open. The committed
-``doc/clock_report_ch9.txt`` is that report with the sign-off command's clock
-figures. The views were read back: the LEF macro ``sora_pissodes_ch9`` of
-2,759 um square with 40 pins, both Liberty libraries with every LEF signal
-pin, and the netlist of 243,972 instances.
+with the top cell renamed. In run r42 the hand-off wrote every view and its
+clock report, which meets every target: a ``core_clk`` skew of 0.509 ns, and
+no SRAM clock pin more than 0.030 ns ahead of its registers (the record
+buffer's write clock ``A_CLK`` trails the registers that write it by
+0.009 ns, and the ``host_clk`` read clock its register by 0.012 ns). The
+committed ``doc/clock_report_ch9.txt`` is that report with the sign-off
+command's clock figures. The views were read back: the LEF macro
+``sora_pissodes_ch9`` of 2,759 um square with 40 pins, both Liberty libraries
+with every LEF signal pin, and the netlist of 244,647 instances.
 
 Channels 6 to 8 take the register addresses that the interface specification
 gives for channel numbers up to 15.

@@ -517,9 +517,10 @@ branch, the ungated registers of the sample bus among them, toward that
 latency.
 
 The tree is therefore built with ``sg13g2_buf_16`` as well, inside the tree
-and not only at its root (run r21). The routed tree is not repaired by the
-layout tool, because on this tree its repair made the latest branch later,
-and the branch buffers alone balance it. A moved SRAM clock pin can leave the
+and not only at its root (run r21). At this level the routed tree is not
+repaired by the layout tool, because on this tree its repair made the latest
+branch later, and the branch buffers alone balance it; the nine-channel
+level repairs it (section 9). A moved SRAM clock pin can leave the
 tree net above its leaf with nine loads, one over the limit. The driver of
 such a net is then copied at its own level after the placed tree repair, and
 the copy takes the SRAM buffers.
@@ -899,22 +900,56 @@ edges one track over there and past the north-east corner of
 routability-driven, and a soft blockage of 60 um stands east of
 ``u_slip_hist1``, as at the record buffer's west mouth.
 
-Two clock settings of release 1.0 were measured again on this layout (run
-r26). The fill moved the early sinks of the 214 gated branches between
-0.026 ns less and 0.028 ns more than the ungated floor, so a branch within
-0.03 ns of the floor gets a buffer at nine channels. The sign-off's
-parasitics gave up to 0.103 ns less hold slack than the flow's at the 426
-SRAM inputs, and 0.084 ns on the layout of the repaired RTL (run r40), which
-the 0.20 ns that release 1.0's level needs covers (``make sram-hold``). Single SRAM clock pins and lockup latches that lead the
-floor get a buffer of their own at this level.
+The fill moved the early sinks of the 214 gated branches of this level
+between 0.026 ns less and 0.028 ns more than the ungated floor (run r26), and
+the lanes' late arrivals up to 0.04 ns more than the slip test's (run r42),
+so the branch measure at this level runs with the database's metal fill in
+place, as the final database has it, and the fill is not saved. The
+sign-off's parasitics gave up to 0.086 ns less hold slack than the flow's
+at the 426 SRAM inputs (run r42), which the 0.20 ns that release 1.0's level
+needs covers (``make sram-hold``).
+
+In the layout of the repaired RTL the slip test's gated branch, 563 sinks
+from ``u_slip_hist1`` in the west to ``u_slip_hist0`` in the east, spreads
+wider than the skew target by itself under the derates and holds the latest
+sink of the tree, so no buffer behind its gate fits (2.342 to 2.912 ns, run
+r40). The tree of this level is therefore balanced further on the routed
+database (``flow/settings.tcl``, run r42):
+
+* The layout tool evens out the routed tree once more, judged by skew, which
+  took the latest sink, the slip test's, 0.052 ns earlier.
+* Below a gate, a leaf buffer whose earliest sink leads the floor gets a
+  buffer ahead of it, as a gate does (47 in run r42, 25 of them in the slip
+  test's branch).
+* A lockup latch that leads the floor takes a chain of two buffers where one
+  does not take its lead away: one ``sg13g2_buf_1`` took 0.076 ns of the
+  0.136 ns lead of chain 3's latch in the slip test's branch.
+* Every branch buffer keeps 0.07 ns of room below the latest sink, since an
+  ``sg13g2_buf_2`` behind a lane's gate took that lane's latest sink 0.143 ns
+  later where 0.08 ns was allowed for.
+* Single SRAM clock pins that lead the floor get a buffer of their own (in
+  run r42 those of ``u_record_buf`` port A, ``u_slip_hist0`` and
+  ``u_detrend_l1``), and every other SRAM clock pin is held to the
+  registers that its port reads into, or for a port that only writes, to
+  those that drive it, with the lead of the clock reports: a pin that leads
+  them by more than 0.07 ns gets a delay buffer no slower than its lead
+  (``sram_lead_max``). In a trial measured without the fill, the record
+  buffer's write clock, 0.121 ns ahead of its 43 registers, took its buffer
+  by this rule.
+
+On the final layout of run r42 the latest sink is the slip test's, at 2.863
+ns from the pad, the earliest are ungated registers at 2.354 ns, and the
+skew is 0.509 ns. The record buffer's write clock trails its registers by
+0.009 ns, and no SRAM clock pin leads its registers by more than 0.030 ns in
+the hand-off clock report (0.043 ns for ``u_stats`` in the project's clock
+report, which counts 30 of the 48 registers that the hand-off report finds
+through the repair buffers).
 
 The record buffer's port B is clocked by ``host_clk``, and its one read
 register sits behind the host link's clock gate, so the SRAM clock move after
 the tree cannot put the pin beside it; in run r28 the pin led that register by
-0.165 ns. At this level the branch measure also takes SRAM clock pins outside
-``core_clk``, with the lead of the hand-off clock report, and gives one that
-leads by more than 0.07 ns a delay buffer no slower than its lead
-(``sram_lead_max``; 0.032 ns after it, run r29).
+0.165 ns, and the same rule keeps it within 0.07 ns at this level (0.032 ns
+after it in run r29, and -0.012 ns in run r42).
 
 At nine channels the dump read's two-bit lane select can name a fourth lane
 that the RTL array lacks, where the RTL reads x. The project's equivalence

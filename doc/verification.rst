@@ -821,7 +821,7 @@ hold and the link pulse assert their FIFO resets on a ``host_clk`` edge:
    [5477223000] %Error: clock_reset.sv:210: Assertion failed in sora_tb.dut.u_core.u_clock_reset.hfifo_fall_edge: 'assert' failed.
 
 With the repaired RTL every run passes at both levels, in the sign-off runs
-r41 (six channels) and r40 (nine channels).
+r41 (six channels) and r40 and r42 (nine channels).
 
 The figures that changed are given below. The simulated times are those of the
 bench and do not depend on the machine.
@@ -837,7 +837,8 @@ slip                   12.02 ms            13.65, 13.67 ms     69 and 97 records
 The slip run is 1.6 ms longer, because it now ends after dump 50, where the
 lowered STATS_INTERVAL closes its interval. The sign-off runs r41 and r40
 reported 55 s for the eleven runs at six channels and 64 s at nine, on
-a machine shared with the other level's runs. In the same runs lines reached
+a machine shared with the other level's runs, and run r42 89 s at nine,
+beside a run of the kit's extra DRC rules. In runs r41 and r42 lines reached
 98.9 % and 99.0 %, branches 96.8 % and 97.2 %, and mutants 86.7 % and 90.0 % over all
 modules and 95 % and 95 % in control logic.
 
@@ -847,7 +848,8 @@ modules and 95 % and 95 % in control logic.
 
 The sign-off mutation runs of the repaired RTL leave the faults below alive,
 all five at six channels (run r41) and all but the dump queue's queued bit at
-nine (run r40, whose draw differs because it depends on the design). For each
+nine (runs r40 and r42, with the same draw, which differs from run r41's
+because it depends on the design). For each
 of them no sequence of pin activity within the interface specification gives
 a result that differs from the correct design, so no check is added.
 

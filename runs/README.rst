@@ -87,6 +87,12 @@ r40    SIGNOFF OPEN    +0.062    0    +0.114     0            0    1,624,853   n
                                                                                loop latency open
 r41    SIGNOFF OPEN    +0.993    0    +0.145     0            0    1,284,457   release 1.0's level signed
                                                                                off, loop latency open
+r42    SIGNOFF OPEN    +0.009    0    +0.113     0            0    1,620,504   nine channels: routed tree
+                                                                               balanced, skew 0.509 ns
+r43    extra DRC       -         -    -          -            0    -           r41's GDS passes the kit's
+                                                                               extra rules
+r44    extra DRC       -         -    -          -            0    -           r42's GDS passes the kit's
+                                                                               extra rules
 =====  ==============  ========  ===  =========  ===========  ===  ==========  ============================
 
 From r06 on, WNS and hold are the sign-off command's figures, the worst over
@@ -134,6 +140,9 @@ File                       Runs
                            every own check passing
 ``r34_r41_repairs``        r34 to r41: the repaired RTL laid out once at
                            both levels and signed off
+``r42_ch9_clock``          r42 to r44: the nine-channel tree balanced on
+                           the routed database and signed off, the kit's
+                           extra DRC rules on both levels' GDS
 =========================  ====================================================
 
 3. Reproducing a run

@@ -25,17 +25,17 @@ sora_pissodes_ch9,bench_load_from_ns,137323
 sora_pissodes_ch9,bench_load_to_ns,1.09808e+07
 sora_pissodes_ch9,bench_loop_latency_cycles,804
 sora_pissodes_ch9,bench_sample_overruns,0
-sora_pissodes_ch9,cell_area_um2,1.62485e+06
+sora_pissodes_ch9,cell_area_um2,1.6205e+06
 sora_pissodes_ch9,core_area_um2,4.32199e+06
 sora_pissodes_ch9,die_area_um2,7.61208e+06
 sora_pissodes_ch9,excepted_endpoints,32528
 sora_pissodes_ch9,exceptions,24
-sora_pissodes_ch9,hold_slack_ns,0.114089
+sora_pissodes_ch9,hold_slack_ns,0.112824
 sora_pissodes_ch9,max_delays_ns,8.333
 sora_pissodes_ch9,multicycles,3
 sora_pissodes_ch9,period_ns,8.333
-sora_pissodes_ch9,power_mw,35.7896
-sora_pissodes_ch9,setup_slack_ns,0.061625
+sora_pissodes_ch9,power_mw,35.1156
+sora_pissodes_ch9,setup_slack_ns,0.009124
 sora_pissodes_ch9,synth_cells,65070
 sora_pissodes_ch9,timed_endpoints,97142
-sora_pissodes_ch9,wire_length_um,6.85127e+06
+sora_pissodes_ch9,wire_length_um,6.85422e+06
